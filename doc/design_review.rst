@@ -1,0 +1,144 @@
+========================
+Grazer-CUE design review
+========================
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by working concrete cases through it and recomputing its budgets.
+Only faults that a case could show are kept. R1 to R9 come from that review,
+and S1 and S2 from a second review of the fixed plan. The fixes are written into the specification (``doc/plan.rst``).
+A finding stays open until the run or check that covers it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 31 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - State
+   * - R1
+     - Lock *L* has one waiter in slot 5. An event of the same connection
+       parks in *W*, *W* + 1 or *W* + 2 and writes ``next[5]`` while the wake
+       loads the head from it. The new event is never woken and its slot
+       leaks.
+     - High
+     - The count is decremented at the release. A park onto a count of zero
+       starts a new list and writes no pointer, and the last waiter's wake
+       never loads the head. A park whose pointer write meets a wake's read
+       is held for a cycle, so no pointer write is ever delayed.
+     - Order run with a same-connection park in each cycle from *W* - 1 to
+       *W* + 3, pipeline model
+     - open
+   * - R2
+     - A new event parks into slot 7 while a release wakes slot 3, both in
+       macro half 0. One single-port parking macro must write and read in
+       one cycle (about 0.7% of cycles at full rate).
+     - High
+     - Wakes have priority. A park takes its slot from the half that no
+       wake reads and is held for a cycle on a pointer-macro conflict. A
+       slot is freed only after its payload has entered the waiter queue.
+     - Pipeline model, assertion of one access per parking macro per cycle,
+       order and park_full runs
+     - open
+   * - R3
+     - With one event per lane at a time, each event takes 8 to 9 cycles, so
+       four lanes give 0.44 to 0.50 events per cycle against 0.541.
+     - High
+     - Each lane queues three events and issues a read on arrival, and
+       dispatch uses any lane with room. LANES is chosen for 0.541 with 10%
+       margin.
+     - Workload run (``FIGURE events_per_kcycle``, at least 541), performance
+       model
+     - open
+   * - R4
+     - With the dispatch queue full, two waiters woken in consecutive cycles
+       find no room. One is dropped, its lock stays in HANDOFF, parking fills
+       and ``ev_ready`` stays low.
+     - High
+     - A wake read is issued only while the waiter queue has room after
+       counting reads in flight. New events are granted only while free
+       dispatch entries exceed the waiters in flight.
+     - Both models, backpressure and park_full runs, testbench watchdog
+     - open
+   * - R5
+     - A reset arrives with the egress full and ``res_ready`` low. The
+       egress clock gate stays closed, its flops see no edge, and
+       ``res_valid`` is still 1 after the release.
+     - High
+     - Every clock gate is enabled while its domain is in reset, and the
+       zeroing controller keeps its gates enabled until the last row.
+     - Resets run, four-state reset simulation
+     - open
+   * - R6
+     - Opcode 3 is rewritten while a lane is at its second micro-operation
+       of an opcode-3 event, which then runs a mix of both rows. A 48-bit
+       counter read in halves tears.
+     - Medium
+     - Dispatch copies the whole row with the event, and a row write is
+       committed in one cycle. HI words are read from a snapshot taken at
+       the LO read.
+     - Regs run
+     - open
+   * - R7
+     - ``core_rst_n`` falls just before an edge with ``ev_valid`` and
+       ``ev_ready`` high, and the event is lost. A 2 ns reset of one domain
+       during a register write replays or loses the access.
+     - High
+     - ``ev_ready``, ``res_valid`` and ``rp_ack`` are gated by the reset,
+       including at the assertion edge. Each side of the register handshake
+       stays in reset until the other side's release is synchronized. The
+       minimum reset length is 8 ns.
+     - Resets run
+     - open
+   * - R8
+     - Static IR drop was judged at TT, where 20 mV passes (2.9% of 0.7 V),
+       but it is 3.2% of 0.63 V at SS.
+     - Medium
+     - The power and IR corner is SS, with a budget of 18.9 mV. Lowering the
+       cell ceiling to 80,000 was not adopted, because synthesis settings
+       alone move the count by half. It stays at 160,000, and each synthesis
+       stays under the machine's fit of about 110,000.
+     - Sign-off power and IR at SS
+     - open
+   * - R9
+     - The south macro row filled 305 of 312 um. With 9,800 um\ :sup:`2` of
+       cells the box is 306.7 um wide, narrower than the row.
+     - Medium
+     - The result pins sit on M5 and M7 over C2 and C3, so the row needs no
+       pin gap and leaves about 35 um. The floorplan script fails below
+       15 um.
+     - Floorplan script, floorplan check in CI
+     - open
+   * - S1
+     - A release sets a wake that is delayed by a full waiter queue. A park
+       onto the now empty list starts a new list and overwrites the head,
+       and a wake from the live head would read the new event instead of the
+       old waiter.
+     - High
+     - The wake uses the slot and last-waiter flag captured in the lock's
+       wake registers at the release, never the live head.
+     - Order run, pipeline model
+     - open
+   * - S2
+     - A lane's read is delayed by a bank conflict while its next read to
+       another bank is not, and both banks return to the lane in one cycle.
+     - High
+     - The read path is scheduled at grant. Each bank takes one access per
+       cycle and the write granted in the same cycle wins, so a granted read
+       is never delayed and returns five cycles after its grant. A lane has
+       at most one grant per cycle.
+     - Workload and order runs, assertion of one return per lane per cycle
+     - open
+
+Lesser remarks adopted:
+
+- The lock is released when the write reaches the SRAM, not when it is
+  issued, and completion is granted round-robin.
+- The port registers of ``ev_*`` and ``res_*`` are not clock gated.
+- The flow reads an SDC variant with ``scan_en`` and ``test_mode`` free, so
+  that shift paths get hold repair.
+- The budgets use 257 ps for an aged SRAM read, about 36 ps of clock derate
+  on cross-die paths, crossbar legs up to 300 um, and leaf buffers of about
+  ``BUFx12f`` strength on macro clock pins.
