@@ -147,7 +147,6 @@ module grazer
   grz_lock_table u_lock_table (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
-    .scan_en           (scan_en),
     .new_valid         (new_valid),
     .new_event         (new_event),
     .new_set           (new_set),
