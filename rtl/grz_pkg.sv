@@ -2,7 +2,7 @@
 package grz_pkg;
 
   // SIZE
-  parameter int LANES = 4;                       // update lanes, 2 to 5
+  parameter int LANES = 5;                       // update lanes, 2 to 5
 
   localparam int LANE_W = (LANES > 4) ? 3 : ((LANES > 2) ? 2 : 1);
   localparam int CONN_W = 11;
