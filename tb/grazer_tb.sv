@@ -1,0 +1,1994 @@
+`timescale 1ns/1ps
+
+module grazer_tb;
+  import grz_pkg::*;
+
+  localparam int CONNS = 2048;
+  localparam int TAGS = 512;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam realtime FAR = 1.0e15;
+  localparam int ERROR_LIMIT = 20;
+  localparam int WATCHDOG_CYCLES = 20000;
+  localparam int REG_TIMEOUT = 400;              // reg_clk cycles out of reset
+  localparam real RESET_NS = 8.0;                // minimum reset length of either domain
+
+  // REGISTER MAP
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CTRL       = 12'h001;
+  localparam logic [11:0] ADDR_STATUS     = 12'h002;
+  localparam logic [11:0] ADDR_EVENTS_LO  = 12'h010;
+  localparam logic [11:0] ADDR_EVENTS_HI  = 12'h011;
+  localparam logic [11:0] ADDR_RESULTS_LO = 12'h012;
+  localparam logic [11:0] ADDR_RESULTS_HI = 12'h013;
+  localparam logic [11:0] ADDR_PARKS_LO   = 12'h014;
+  localparam logic [11:0] ADDR_PARKS_HI   = 12'h015;
+  localparam logic [11:0] ADDR_STALLS_LO  = 12'h016;
+  localparam logic [11:0] ADDR_STALLS_HI  = 12'h017;
+  localparam logic [11:0] ADDR_OPCODE     = 12'h100;
+
+  localparam logic [31:0] ID_VALUE = {16'h475A, 8'h01, 8'(LANES)};
+  localparam logic [31:0] STATUS_QUIET = 32'h0000_0003;
+
+  // OPCODES OF THE RESET TABLE BY LENGTH
+  localparam logic [3:0] OP_TWO   = 4'd5;         // WND, CREDIT
+  localparam logic [3:0] OP_THREE = 4'd0;         // SEQ, RCV, COUNT
+  localparam logic [3:0] OP_FOUR  = 4'd2;         // SEQ, ACK, RCV, COUNT
+
+  // PLUSARGS AND CLOCKS
+  string test_name = "workload";
+  int    seed = 1;
+  real   core_period = 0.909;
+  real   reg_period = 4.0;
+
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+
+  initial begin
+    int high_ps;
+    int low_ps;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    high_ps = $rtoi(core_period * 500.0);
+    low_ps = $rtoi(core_period * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(low_ps / 1000.0) core_clk = 1'b1;
+      #(high_ps / 1000.0) core_clk = 1'b0;
+    end
+  end
+
+  // reg_clk starts at an odd phase and is never aligned with core_clk
+  initial begin
+    #1.37;
+    forever begin
+      #(reg_period / 2.0) reg_clk = ~reg_clk;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic         core_rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         ev_valid = 1'b0;
+  logic [127:0] ev_data = '0;
+  logic         res_ready = 1'b0;
+  logic         rp_req = 1'b0;
+  logic         rp_we = 1'b0;
+  logic [11:0]  rp_addr = '0;
+  logic [31:0]  rp_wdata = '0;
+  logic         ev_ready;
+  logic         res_valid;
+  logic [127:0] res_data;
+  logic         rp_ack;
+  logic [31:0]  rp_rdata;
+  logic [15:0]  scan_out;
+
+  grazer dut (
+    .core_clk   (core_clk),
+    .reg_clk    (reg_clk),
+    .core_rst_n (core_rst_n),
+    .reg_rst_n  (reg_rst_n),
+    .ev_valid   (ev_valid),
+    .ev_ready   (ev_ready),
+    .ev_data    (ev_data),
+    .res_valid  (res_valid),
+    .res_ready  (res_ready),
+    .res_data   (res_data),
+    .rp_req     (rp_req),
+    .rp_we      (rp_we),
+    .rp_addr    (rp_addr),
+    .rp_wdata   (rp_wdata),
+    .rp_ack     (rp_ack),
+    .rp_rdata   (rp_rdata),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (16'h0000),
+    .scan_out   (scan_out)
+  );
+
+  // ERROR REPORTING
+  int  errors = 0;
+  bit  checks_on = 1'b0;
+  bit  finished = 1'b0;
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1'b1;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL [%s] t=%0.3f ns: %s", test_name, $realtime, message);
+    if (errors >= ERROR_LIMIT)
+      finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%s] t=%0.3f ns: %s", test_name, $realtime, message);
+  endfunction
+
+  // RANDOM NUMBERS
+  // A local generator keeps a seed's stimulus the same in every simulator.
+  logic [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] rand32();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[63:32] ^ rng_state[31:0];
+  endfunction
+
+  function automatic int rand_below(int limit);
+    logic [31:0] value;
+    value = rand32();
+    return int'(value % 32'(limit));
+  endfunction
+
+  // REFERENCE MODEL
+  typedef struct packed {
+    context_t   ctx;
+    logic [7:0] status;
+  } step_t;
+
+  typedef struct packed {
+    context_t ctx;
+    result_t  result;
+  } outcome_t;
+
+  function automatic logic after32(logic [31:0] a, logic [31:0] b);
+    logic [31:0] difference;
+    difference = a - b;
+    return !difference[31] && (difference != 32'd0);
+  endfunction
+
+  function automatic step_t run_uop(logic [3:0] op, event_t e, step_t s);
+    context_t    c;
+    context_t    n;
+    logic [7:0]  status;
+    logic [16:0] sum;
+    logic [16:0] rest;
+    c = s.ctx;
+    n = s.ctx;
+    status = s.status;
+    case (op)
+      UOP_INIT: begin
+        n = '0;
+        n.rcv_nxt = e.seq;
+        n.snd_una = e.ack;
+        n.snd_nxt = e.ack;
+        n.rcv_wnd = e.window;
+        n.snd_wnd = e.window;
+        n.state = STATE_OPEN;
+        n.flags_seen = e.flags;
+        status[ST_INIT] = 1'b1;
+      end
+      UOP_SEQ: begin
+        if (e.seq == c.rcv_nxt) begin
+          n.rcv_nxt = c.rcv_nxt + {16'd0, e.length};
+          status[ST_IN_ORDER] = 1'b1;
+        end else begin
+          status[ST_OUT_OF_ORDER] = 1'b1;
+          n.errors = (c.errors == 4'd15) ? 4'd15 : c.errors + 4'd1;
+        end
+      end
+      UOP_RCV: begin
+        n.flags_seen = c.flags_seen | e.flags;
+        n.rcv_wnd = (c.rcv_wnd > e.length) ? c.rcv_wnd - e.length : 16'd0;
+      end
+      UOP_ACK: begin
+        if (after32(e.ack, c.snd_una)) begin
+          n.snd_una = e.ack;
+          status[ST_ACK_ADVANCE] = 1'b1;
+        end else begin
+          status[ST_ACK_DUP] = 1'b1;
+        end
+        if (after32(e.ack, c.snd_nxt))
+          n.snd_nxt = e.ack;
+      end
+      UOP_WND: n.snd_wnd = e.window;
+      UOP_CREDIT: begin
+        sum = {1'b0, c.credit} + {1'b0, e.window};
+        if (sum >= {1'b0, e.length}) begin
+          rest = sum - {1'b0, e.length};
+          n.credit = rest[16] ? 16'hFFFF : rest[15:0];
+        end else begin
+          n.credit = 16'd0;
+          status[ST_CREDIT_SHORT] = 1'b1;
+        end
+      end
+      UOP_COUNT: begin
+        n.packets = c.packets + 32'd1;
+        n.bytes = c.bytes + {32'd0, e.length};
+      end
+      UOP_TIMER: begin
+        if (e.flags[7])
+          n.timer = e.window;
+        else if (c.timer == 16'd0)
+          status[ST_TIMER_EXPIRE] = 1'b1;
+        else
+          n.timer = c.timer - 16'd1;
+      end
+      UOP_CLOSE: begin
+        n.state = STATE_CLOSED;
+        n.credit = 16'd0;
+        n.timer = 16'd0;
+        status[ST_CLOSED] = 1'b1;
+      end
+      default: ;
+    endcase
+    return '{ctx: n, status: status};
+  endfunction
+
+  function automatic outcome_t run_event(context_t c, event_t e, row_t row);
+    step_t    s;
+    outcome_t o;
+    logic [3:0] ops [4];
+    ops[0] = row.op0;
+    ops[1] = row.op1;
+    ops[2] = row.op2;
+    ops[3] = row.op3;
+    s = '{ctx: c, status: 8'd0};
+    for (int i = 0; i <= int'(row.last); i++)
+      s = run_uop(ops[i], e, s);
+    o.ctx = s.ctx;
+    o.result.conn = e.conn;
+    o.result.opcode = e.opcode;
+    o.result.tag = e.tag;
+    o.result.status = s.status;
+    o.result.rcv_nxt = s.ctx.rcv_nxt;
+    o.result.snd_una = s.ctx.snd_una;
+    o.result.packets = s.ctx.packets[15:0];
+    o.result.credit = s.ctx.credit;
+    return o;
+  endfunction
+
+  function automatic logic [31:0] row_word(row_t row);
+    return {12'd0, row.op3, row.op2, row.op1, row.op0, 2'b00, row.last};
+  endfunction
+
+  function automatic row_t word_row(logic [31:0] word);
+    return '{op3: word[19:16], op2: word[15:12], op1: word[11:8], op0: word[7:4], last: word[1:0]};
+  endfunction
+
+  function automatic row_t make_row(int last, logic [3:0] op0, logic [3:0] op1, logic [3:0] op2, logic [3:0] op3);
+    return '{op3: op3, op2: op2, op1: op1, op0: op0, last: 2'(last)};
+  endfunction
+
+  // SCOREBOARD STATE
+  typedef struct {
+    event_t  ev;
+    realtime accept_time;
+    longint  accept_cycle;
+    int      low_version;
+  } pending_t;
+
+  typedef struct {
+    event_t ev;
+    longint at_edge;
+    bit     fill;                                // payload drawn when the event is presented
+  } offer_t;
+
+  pending_t expected [CONNS][$];
+  context_t ctx_model [CONNS];
+  context_t ctx_ahead [CONNS];                   // stimulus only: the context after every accepted event
+  int       conn_version [CONNS][OPCODES];
+
+  // Every row written since the last core reset; an event may run any version whose request
+  // had started before its result and none older than the last one acknowledged before it was accepted.
+  row_t     version_row [OPCODES][$];
+  realtime  version_req [OPCODES][$];
+  realtime  version_ack [OPCODES][$];
+
+  longint   cycle = 0;
+  longint   outstanding = 0;
+  longint   n_accepted = 0;                      // since the last core reset or counter clear
+  longint   n_results = 0;
+  longint   n_parks_planned = 0;
+  longint   last_progress = 0;
+  int       ambiguous = 0;
+  logic [8:0] tag_counter = '0;
+
+  longint   accept_edge [TAGS];
+  longint   result_edge [TAGS];
+  bit       result_seen [TAGS];
+  bit       golden_armed [TAGS];
+  logic [127:0] golden_mask [TAGS];
+  logic [127:0] golden_value [TAGS];
+
+  int       recent [$];
+  offer_t   offer_q [$];
+  bit       accepted_now = 1'b0;
+
+  function automatic void reset_versions();
+    for (int op = 0; op < OPCODES; op++) begin
+      version_row[op].delete();
+      version_req[op].delete();
+      version_ack[op].delete();
+      version_row[op].push_back(reset_row(op));
+      version_req[op].push_back(0.0);
+      version_ack[op].push_back(0.0);
+    end
+  endfunction
+
+  function automatic row_t newest_row(int op);
+    return version_row[op][version_row[op].size() - 1];
+  endfunction
+
+  function automatic int low_version(int op, realtime when);
+    int low;
+    low = 0;
+    for (int v = 0; v < version_row[op].size(); v++)
+      if (version_ack[op][v] < when)
+        low = v;
+    return low;
+  endfunction
+
+  function automatic void clear_model();
+    for (int c = 0; c < CONNS; c++) begin
+      expected[c].delete();
+      ctx_model[c] = '0;
+      ctx_ahead[c] = '0;
+      for (int op = 0; op < OPCODES; op++)
+        conn_version[c][op] = 0;
+    end
+    for (int t = 0; t < TAGS; t++)
+      golden_armed[t] = 1'b0;
+    reset_versions();
+    recent.delete();
+    outstanding = 0;
+    n_accepted = 0;
+    n_results = 0;
+    n_parks_planned = 0;
+  endfunction
+
+  function automatic void show_outstanding();
+    int shown;
+    shown = 0;
+    for (int c = 0; c < CONNS && shown < 6; c++)
+      if (expected[c].size() != 0) begin
+        note($sformatf("outstanding: conn %0d, %0d events, oldest tag %0d opcode %0d accepted at cycle %0d",
+                       c, expected[c].size(), expected[c][0].ev.tag, expected[c][0].ev.opcode, expected[c][0].accept_cycle));
+        shown++;
+      end
+  endfunction
+
+  bit give_up = 1'b0;
+
+  always @(posedge give_up) begin
+    show_outstanding();
+    finish_run();
+  end
+
+  function automatic void accept(event_t e);
+    pending_t p;
+    p.ev = e;
+    p.accept_time = $realtime;
+    p.accept_cycle = cycle;
+    p.low_version = low_version(e.opcode, $realtime);
+    expected[e.conn].push_back(p);
+    outstanding++;
+    n_accepted++;
+    last_progress = cycle;
+    accept_edge[e.tag] = cycle;
+    result_seen[e.tag] = 1'b0;
+    ctx_ahead[e.conn] = run_event(ctx_ahead[e.conn], e, newest_row(e.opcode)).ctx;
+    recent.push_back(e.conn);
+    if (recent.size() > 8)
+      void'(recent.pop_front());
+  endfunction
+
+  function automatic string show_result(result_t r);
+    return $sformatf("conn %0d op %0d tag %0d status %02h rcv_nxt %08h snd_una %08h packets %04h credit %04h",
+                     r.conn, r.opcode, r.tag, r.status, r.rcv_nxt, r.snd_una, r.packets, r.credit);
+  endfunction
+
+  function automatic void check_result(logic [127:0] data);
+    result_t  got;
+    pending_t p;
+    outcome_t o;
+    outcome_t chosen;
+    int       op;
+    int       low;
+    int       high;
+    int       found;
+    got = data;
+    if ($isunknown(data)) begin
+      fail($sformatf("res_data has unknown bits: %h", data));
+      return;
+    end
+    if (expected[got.conn].size() == 0) begin
+      fail($sformatf("result with no outstanding event: %s", show_result(got)));
+      return;
+    end
+    p = expected[got.conn].pop_front();
+    op = p.ev.opcode;
+    low = p.low_version;
+    if (conn_version[got.conn][op] > low)
+      low = conn_version[got.conn][op];
+    high = version_row[op].size() - 1;
+    found = -1;
+    for (int v = low; v <= high; v++) begin
+      o = run_event(ctx_model[got.conn], p.ev, version_row[op][v]);
+      if (o.result == got) begin
+        if (found < 0) begin
+          found = v;
+          chosen = o;
+        end else if (o.ctx != chosen.ctx) begin
+          ambiguous++;
+        end
+      end
+    end
+    if (found < 0) begin
+      o = run_event(ctx_model[got.conn], p.ev, version_row[op][high]);
+      fail($sformatf("result mismatch (accepted at cycle %0d, rows %0d..%0d)\n    expected %s\n    got      %s",
+                     p.accept_cycle, low, high, show_result(o.result), show_result(got)));
+      chosen = o;
+      found = high;
+    end
+    ctx_model[got.conn] = chosen.ctx;
+    conn_version[got.conn][op] = found;
+    outstanding--;
+    n_results++;
+    last_progress = cycle;
+    result_edge[got.tag] = cycle;
+    result_seen[got.tag] = 1'b1;
+    if (golden_armed[got.tag]) begin
+      golden_armed[got.tag] = 1'b0;
+      if ((data & golden_mask[got.tag]) != golden_value[got.tag])
+        fail($sformatf("hand-computed fields differ for tag %0d: want %h under mask %h, got %s",
+                       got.tag, golden_value[got.tag], golden_mask[got.tag], show_result(got)));
+    end
+  endfunction
+
+  // STIMULUS
+  typedef enum int {GEN_OFF, GEN_RANDOM} gen_mode_t;
+  typedef enum int {OPS_WORKLOAD, OPS_ANY, OPS_LIST} ops_mode_t;
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_BURSTS} ready_mode_t;
+
+  gen_mode_t   gen_mode = GEN_OFF;
+  ops_mode_t   ops_mode = OPS_WORKLOAD;
+  ready_mode_t ready_mode = READY_LOW;
+  int          pool [$];
+  int          op_list [$];
+  int          collide_permille = 0;
+  int          ready_percent = 100;
+  int          burst_left = 0;
+  bit          burst_high = 1'b1;
+  int          burst_low_max = 600;
+  int          burst_high_max = 300;
+  int          next_fresh = 0;
+
+  function automatic int pick_opcode();
+    int pick;
+    case (ops_mode)
+      OPS_ANY:  return rand_below(16);
+      OPS_LIST: return op_list[rand_below(op_list.size())];
+      default: begin
+        // half from three-step rows, a quarter each from four- and two-step rows: three on average
+        pick = rand_below(4);
+        if (pick == 2)
+          return (rand_below(2) == 0) ? 2 : 9;
+        if (pick == 3)
+          return 3 + rand_below(4);
+        pick = rand_below(10);
+        return (pick < 4) ? ((pick < 2) ? pick : pick + 5) : pick + 6;
+      end
+    endcase
+  endfunction
+
+  // Events are created with their connection, opcode and tag only; the driver draws the
+  // payload when it presents them, from the context that all accepted events have left.
+  function automatic event_t make_event(int conn, int op);
+    event_t e;
+    e = '0;
+    e.conn = 11'(conn);
+    e.opcode = 4'(op);
+    e.tag = tag_counter;
+    tag_counter = tag_counter + 9'd1;
+    return e;
+  endfunction
+
+  function automatic event_t fill_event(event_t e);
+    context_t c;
+    c = ctx_ahead[e.conn];
+    e.flags = 8'(rand32());
+    if (rand_below(4) != 0)
+      e.flags[7] = 1'b0;
+    case (rand_below(20))
+      0:       e.length = 16'd0;
+      1:       e.length = 16'(rand32());
+      default: e.length = 16'(1 + rand_below(1500));
+    endcase
+    e.seq = (rand_below(2) == 0) ? c.rcv_nxt : rand32();
+    case (rand_below(6))
+      0, 1:    e.ack = c.snd_una + 32'(1 + rand_below(3000));
+      2:       e.ack = c.snd_una - 32'(rand_below(3000));
+      3:       e.ack = c.snd_una + 32'h8000_0000 - 32'(rand_below(2));
+      default: e.ack = rand32();
+    endcase
+    e.window = (rand_below(4) == 0) ? 16'(rand_below(64)) : 16'(rand32());
+    return e;
+  endfunction
+
+  function automatic event_t generate_event();
+    int conn;
+    int depth;
+    if (recent.size() > 0 && rand_below(1000) < collide_permille) begin
+      depth = (recent.size() < 4) ? recent.size() : 4;
+      conn = recent[recent.size() - 1 - rand_below(depth)];
+    end else begin
+      conn = pool[rand_below(pool.size())];
+    end
+    return make_event(conn, pick_opcode());
+  endfunction
+
+  function automatic int fresh_conn();
+    int conn;
+    conn = next_fresh;
+    next_fresh = (next_fresh + 389) % CONNS;
+    return conn;
+  endfunction
+
+  function automatic int offer(event_t e, longint at_edge);
+    offer_q.push_back('{ev: e, at_edge: at_edge, fill: 1'b1});
+    return int'(e.tag);
+  endfunction
+
+  function automatic void offer_fixed(event_t e);
+    offer_q.push_back('{ev: e, at_edge: 0, fill: 1'b0});
+  endfunction
+
+  function automatic void golden(int tag, logic [127:0] mask, logic [127:0] value);
+    golden_armed[tag] = 1'b1;
+    golden_mask[tag] = mask;
+    golden_value[tag] = value;
+  endfunction
+
+  // Hand-computed fields of one result; a negative argument is not checked.
+  function automatic void golden_fields(int tag, longint status, longint rcv_nxt, longint snd_una,
+                                        longint packets, longint credit);
+    result_t mask;
+    result_t value;
+    mask = '0;
+    value = '0;
+    if (status >= 0) begin
+      mask.status = '1;
+      value.status = 8'(status);
+    end
+    if (rcv_nxt >= 0) begin
+      mask.rcv_nxt = '1;
+      value.rcv_nxt = 32'(rcv_nxt);
+    end
+    if (snd_una >= 0) begin
+      mask.snd_una = '1;
+      value.snd_una = 32'(snd_una);
+    end
+    if (packets >= 0) begin
+      mask.packets = '1;
+      value.packets = 16'(packets);
+    end
+    if (credit >= 0) begin
+      mask.credit = '1;
+      value.credit = 16'(credit);
+    end
+    golden(tag, mask, value);
+  endfunction
+
+  // CORE PORT MONITOR
+  logic         res_valid_prev = 1'b0;
+  logic         res_ready_prev = 1'b0;
+  logic [127:0] res_data_prev = '0;
+  bit           core_reset_seen = 1'b0;
+  bit           awaiting_ready = 1'b0;
+  longint       release_cycle = 0;
+  longint       ready_rise_cycles = 0;
+  longint       enable_low_from = NEVER;
+  longint       transfers_while_disabled = 0;
+  longint       last_ready_high = 0;
+
+  realtime      last_rise = 0.0;
+
+  always @(posedge core_clk) begin
+    cycle = cycle + 1;
+    last_rise = $realtime;
+    accepted_now = 1'b0;
+
+    if (checks_on) begin
+      if ($isunknown({ev_ready, res_valid}))
+        fail($sformatf("unknown ev_ready %b or res_valid %b", ev_ready, res_valid));
+      if (core_rst_n && awaiting_ready && ev_ready === 1'b1) begin
+        awaiting_ready = 1'b0;
+        ready_rise_cycles = cycle - release_cycle;
+        if (ready_rise_cycles < 256)
+          fail($sformatf("ev_ready rose %0d cycles after core reset release, before the zeroing", ready_rise_cycles));
+      end
+      if (core_rst_n && awaiting_ready && cycle - release_cycle > 600) begin
+        awaiting_ready = 1'b0;
+        fail("ev_ready still low 600 cycles after core reset release");
+      end
+      if (ev_ready === 1'b1 && cycle >= enable_low_from)
+        fail("ev_ready high while CTRL.enable is 0");
+      if (res_valid_prev && !res_ready_prev && core_rst_n && !core_reset_seen) begin
+        if (res_valid !== 1'b1)
+          fail("res_valid fell before its transfer");
+        else if (res_data !== res_data_prev)
+          fail("res_data changed before its transfer");
+      end
+    end
+
+    if (ev_ready === 1'b1)
+      last_ready_high = cycle;
+    if (ev_valid && ev_ready === 1'b1) begin
+      accepted_now = 1'b1;
+      if (core_rst_n)
+        accept(event_t'(ev_data));
+    end
+    if (res_valid === 1'b1 && res_ready && core_rst_n)
+      check_result(res_data);
+
+    res_valid_prev = (res_valid === 1'b1);
+    res_ready_prev = res_ready;
+    res_data_prev = res_data;
+    core_reset_seen = 1'b0;
+
+    if (checks_on && outstanding > 0 && cycle - last_progress > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles with %0d events outstanding", WATCHDOG_CYCLES, outstanding));
+      give_up = 1'b1;
+    end
+  end
+
+  // CORE PORT DRIVER
+  // Inputs change on the falling edge, so every rising edge sees them settled.
+  always @(negedge core_clk) begin
+    if (!ev_valid || accepted_now) begin
+      if (offer_q.size() == 0 && gen_mode == GEN_RANDOM)
+        void'(offer(generate_event(), 0));
+      if (offer_q.size() > 0 && offer_q[0].at_edge <= cycle + 1) begin
+        ev_data = offer_q[0].fill ? fill_event(offer_q[0].ev) : offer_q[0].ev;
+        ev_valid = 1'b1;
+        void'(offer_q.pop_front());
+      end else begin
+        ev_valid = 1'b0;
+      end
+    end
+
+    case (ready_mode)
+      READY_HIGH:   res_ready = 1'b1;
+      READY_LOW:    res_ready = 1'b0;
+      READY_RANDOM: res_ready = (rand_below(100) < ready_percent);
+      READY_BURSTS: begin
+        if (burst_left == 0) begin
+          burst_high = !burst_high;
+          burst_left = burst_high ? 1 + rand_below(burst_high_max) : 1 + rand_below(burst_low_max);
+        end
+        burst_left--;
+        res_ready = burst_high && (rand_below(100) < ready_percent);
+      end
+      default: res_ready = 1'b1;
+    endcase
+  end
+
+  // REGISTER PORT STATE
+  bit          reg_busy = 1'b0;
+  int          reg_version = -1;
+  logic [11:0] reg_addr_now = '0;
+  logic [31:0] reg_data_now = '0;
+  realtime     reg_req_time = 0.0;
+  realtime     reg_ack_time = 0.0;
+  longint      reg_req_cycle = 0;
+  longint      accepted_at_req = 0;
+  longint      accepted_at_ack = 0;
+  longint      results_at_req = 0;
+  longint      results_at_ack = 0;
+  bit          ctrl_enable_model = 1'b1;
+  logic        ack_prev = 1'b0;
+  logic        req_prev = 1'b0;
+  logic        we_prev = 1'b0;
+  logic [31:0] rdata_prev = '0;
+  bit          reg_reset_seen = 1'b0;
+
+  // RESET MONITOR
+  bit  req_at_core_release = 1'b0;
+
+  always @(negedge core_rst_n) begin
+    clear_model();
+    core_reset_seen = 1'b1;
+    awaiting_ready = 1'b0;
+    enable_low_from = NEVER;
+    if (reg_busy && reg_version >= 0)
+      reg_version = -1;
+    if (checks_on) begin
+      #0.001;
+      if (ev_ready !== 1'b0)
+        fail("ev_ready not low at once when core_rst_n is asserted");
+      if (res_valid !== 1'b0)
+        fail("res_valid not low at once when core_rst_n is asserted");
+      if (rp_ack !== 1'b0)
+        fail("rp_ack not low at once when core_rst_n is asserted");
+    end
+  end
+
+  always @(posedge core_rst_n) begin
+    release_cycle = cycle;
+    awaiting_ready = 1'b1;
+    req_at_core_release = rp_req;
+    if (reg_busy && rp_req && rp_we && reg_addr_now[11:4] == 8'h10) begin
+      version_row[reg_addr_now[3:0]].push_back(word_row(reg_data_now));
+      version_req[reg_addr_now[3:0]].push_back($realtime);
+      version_ack[reg_addr_now[3:0]].push_back(FAR);
+      reg_version = version_row[reg_addr_now[3:0]].size() - 1;
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_reset_seen = 1'b1;
+    if (checks_on) begin
+      #0.001;
+      if (rp_ack !== 1'b0)
+        fail("rp_ack not low at once when reg_rst_n is asserted");
+    end
+  end
+
+  // RESET STATE AT THE PORTS
+  // Judged 1 ps after each edge, so that a reset asserted in the same time step
+  // as the edge has reached the outputs through the synchronizers' clear.
+  always @(posedge core_clk) begin
+    if (checks_on) begin
+      #0.001;
+      if (!core_rst_n) begin
+        if (ev_ready !== 1'b0)
+          fail("ev_ready high at a core_clk edge while core_rst_n is asserted");
+        if (res_valid !== 1'b0)
+          fail("res_valid high at a core_clk edge while core_rst_n is asserted");
+      end
+      if ((!core_rst_n || !reg_rst_n) && rp_ack !== 1'b0)
+        fail("rp_ack high at a core_clk edge while a reset is asserted");
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (checks_on) begin
+      #0.001;
+      if ((!reg_rst_n || !core_rst_n) && rp_ack !== 1'b0)
+        fail("rp_ack high at a reg_clk edge while a reset is asserted");
+    end
+  end
+
+  // REGISTER PORT MONITOR
+  always @(negedge core_rst_n) reg_reset_seen = 1'b1;
+
+  always @(posedge reg_clk) begin
+    if (checks_on) begin
+      if ($isunknown(rp_ack))
+        fail("rp_ack unknown");
+      if (rp_ack === 1'b1 && !ack_prev && !req_prev)
+        fail("rp_ack rose without a request");
+      if (rp_ack === 1'b0 && ack_prev && req_prev && !reg_reset_seen)
+        fail("rp_ack fell while rp_req was still held");
+      if (rp_ack === 1'b1 && ack_prev && !we_prev && rp_rdata !== rdata_prev)
+        fail($sformatf("rp_rdata changed from %h to %h while rp_ack was high", rdata_prev, rp_rdata));
+    end
+    if (rp_ack === 1'b1 && !ack_prev)
+      reg_reset_seen = 1'b0;
+    ack_prev = (rp_ack === 1'b1);
+    req_prev = rp_req;
+    we_prev = rp_we;
+    rdata_prev = rp_rdata;
+  end
+
+  // REGISTER PORT DRIVER
+  // One process drives every register access, so each call site stays small.
+  bit          reg_pending = 1'b0;
+  logic        reg_cmd_we = 1'b0;
+  logic [11:0] reg_cmd_addr = '0;
+  logic [31:0] reg_cmd_data = '0;
+  logic [31:0] reg_cmd_rdata = '0;
+
+  task automatic reg_access(input logic we, input logic [11:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata);
+    reg_cmd_we = we;
+    reg_cmd_addr = addr;
+    reg_cmd_data = data;
+    reg_pending = 1'b1;
+    wait (reg_pending == 1'b0);
+    rdata = reg_cmd_rdata;
+  endtask
+
+  initial begin : reg_server
+    logic        we;
+    logic [11:0] addr;
+    logic [31:0] data;
+    int          waited;
+    forever begin
+      wait (reg_pending == 1'b1);
+      we = reg_cmd_we;
+      addr = reg_cmd_addr;
+      data = reg_cmd_data;
+      reg_cmd_rdata = '0;
+      @(negedge reg_clk);
+      waited = 0;
+      while (rp_ack !== 1'b0 && waited <= REG_TIMEOUT) begin
+        @(negedge reg_clk);
+        waited++;
+      end
+      if (waited > REG_TIMEOUT)
+        fail("rp_ack stayed high before a new request");
+      rp_we = we;
+      rp_addr = addr;
+      rp_wdata = data;
+      rp_req = 1'b1;
+      reg_busy = 1'b1;
+      reg_addr_now = addr;
+      reg_data_now = data;
+      reg_req_time = $realtime;
+      reg_req_cycle = cycle;
+      accepted_at_req = n_accepted;
+      results_at_req = n_results;
+      reg_version = -1;
+      if (we && addr[11:4] == 8'h10) begin
+        version_row[addr[3:0]].push_back(word_row(data));
+        version_req[addr[3:0]].push_back($realtime);
+        version_ack[addr[3:0]].push_back(FAR);
+        reg_version = version_row[addr[3:0]].size() - 1;
+      end
+      if (we && addr == ADDR_CTRL && data[0])
+        enable_low_from = NEVER;
+
+      waited = 0;
+      forever begin
+        @(negedge reg_clk);
+        if (rp_ack === 1'b1)
+          break;
+        if (core_rst_n && reg_rst_n)
+          waited++;
+        if (waited > REG_TIMEOUT) begin
+          fail($sformatf("no rp_ack for the access to %03h", addr));
+          break;
+        end
+      end
+      reg_cmd_rdata = rp_rdata;
+      reg_ack_time = $realtime;
+      accepted_at_ack = n_accepted;
+      results_at_ack = n_results;
+      if (reg_version >= 0)
+        version_ack[addr[3:0]][reg_version] = $realtime;
+      if (we && addr == ADDR_CTRL) begin
+        ctrl_enable_model = data[0];
+        if (!data[0])
+          enable_low_from = cycle + 3;
+      end
+      rp_req = 1'b0;
+
+      waited = 0;
+      forever begin
+        @(negedge reg_clk);
+        if (rp_ack === 1'b0)
+          break;
+        waited++;
+        if (waited > REG_TIMEOUT) begin
+          fail($sformatf("rp_ack did not fall after the access to %03h", addr));
+          break;
+        end
+      end
+      reg_busy = 1'b0;
+      reg_version = -1;
+      reg_pending = 1'b0;
+    end
+  end
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
+    reg_access(1'b0, addr, '0, data);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s (%03h) reads %h, expected %h", name, addr, data, value));
+  endtask
+
+  task automatic read_counter(input logic [11:0] addr_lo, output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(addr_lo, low);
+    reg_read(addr_lo + 12'd1, high);
+    if (high[31:16] != 16'd0)
+      fail($sformatf("counter %03h high word has bits above 15: %h", addr_lo + 12'd1, high));
+    value = longint'({high[15:0], low});
+  endtask
+
+  task automatic expect_counter(input logic [11:0] addr_lo, input longint value, input string name);
+    longint got;
+    read_counter(addr_lo, got);
+    if (got != value)
+      fail($sformatf("%s counter reads %0d, expected %0d", name, got, value));
+  endtask
+
+  task automatic expect_row(input int op, input row_t row);
+    reg_expect(ADDR_OPCODE + 12'(op), row_word(row), $sformatf("OPCODE[%0d]", op));
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic wait_idle(input int limit = 40000);
+    int waited;
+    waited = 0;
+    while (outstanding != 0 || offer_q.size() != 0 || ev_valid) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("not drained after %0d cycles: %0d outstanding, %0d offers", limit, outstanding, offer_q.size()));
+        give_up = 1'b1;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic wait_tag(input int tag, input int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!result_seen[tag]) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("no result for tag %0d after %0d cycles", tag, limit));
+        give_up = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(input int limit = 1000);
+    int waited;
+    waited = 0;
+    while (ev_ready !== 1'b1) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("ev_ready did not rise");
+        give_up = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic drain();
+    gen_mode = GEN_OFF;
+    ready_mode = READY_HIGH;
+    wait_idle();
+  endtask
+
+  // Counters, STATUS and PARKS at rest; parks < 0 skips the PARKS check.
+  task automatic check_quiet(input longint parks);
+    longint stalls;
+    drain();
+    reg_expect(ADDR_STATUS, STATUS_QUIET, "STATUS at rest");
+    expect_counter(ADDR_EVENTS_LO, n_accepted, "EVENTS");
+    expect_counter(ADDR_RESULTS_LO, n_results, "RESULTS");
+    if (parks >= 0)
+      expect_counter(ADDR_PARKS_LO, parks, "PARKS");
+    read_counter(ADDR_STALLS_LO, stalls);
+    note($sformatf("at rest: %0d events, %0d results, %0d stall cycles", n_accepted, n_results, stalls));
+  endtask
+
+  // RESET PULSES
+  task automatic pulse_resets(input bit core, input bit regs, input real length_ns);
+    if (core)
+      core_rst_n = 1'b0;
+    if (regs)
+      reg_rst_n = 1'b0;
+    #(length_ns);
+    if (core)
+      core_rst_n = 1'b1;
+    if (regs)
+      reg_rst_n = 1'b1;
+  endtask
+
+  // Both pins asserted for the minimum length, the second one up to 3 ns after the first.
+  task automatic pulse_both(input real skew_ns);
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #(RESET_NS);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(skew_ns);
+        reg_rst_n = 1'b0;
+        #(RESET_NS);
+        reg_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // LATENCY MEASUREMENT
+  // Edges from acceptance to the result transfer of a lone event, by opcode.
+  longint lone_latency [OPCODES];
+
+  task automatic measure_lone(input int op);
+    event_t e;
+    int     tag;
+    longint edge_at;
+    wait_idle();
+    ready_mode = READY_HIGH;
+    e = make_event(fresh_conn(), op);
+    edge_at = cycle + 3;
+    tag = offer(e, edge_at);
+    wait_tag(tag);
+    if (accept_edge[tag] != edge_at)
+      fail($sformatf("lone event accepted at edge %0d, offered for edge %0d", accept_edge[tag], edge_at));
+    lone_latency[op] = result_edge[tag] - accept_edge[tag];
+    note($sformatf("lone event of opcode %0d: result %0d edges after acceptance", op, lone_latency[op]));
+    wait_idle();
+  endtask
+
+  // HELPERS FOR DIRECTED SEQUENCES
+  task automatic at_core_step();
+    @(posedge core_clk);
+    #0.01;
+  endtask
+
+  function automatic int conn_in(int set, int bank);
+    logic [2:0]  high;
+    logic [3:0]  low;
+    logic [3:0]  middle;
+    high = 3'(rand32());
+    low = {1'(rand32()), 3'(bank)};
+    middle = 4'(set) ^ low ^ {1'b0, high};
+    return int'({high, middle, low});
+  endfunction
+
+  int bank_rows [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+  function automatic int conn_of_bank(int bank);
+    int conn;
+    conn = int'({8'(bank_rows[bank]), 3'(bank)});
+    bank_rows[bank] = (bank_rows[bank] + 37) % 256;
+    return conn;
+  endfunction
+
+  task automatic use_pool(input int size);
+    pool.delete();
+    for (int i = 0; i < size; i++)
+      pool.push_back(fresh_conn());
+  endtask
+
+  task automatic read_status(output logic [31:0] word);
+    reg_read(ADDR_STATUS, word);
+  endtask
+
+  // Results the egress holds with res_ready low, found from STATUS.locks with 20 events stuck.
+  task automatic probe_egress(output int capacity);
+    logic [31:0] word;
+    wait_idle();
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 20; i++)
+      void'(offer(make_event(fresh_conn(), OP_TWO), 0));
+    wait_cycles(200);
+    read_status(word);
+    capacity = 20 - int'(word[14:8]);
+    if (word[14:8] == 7'd0 || word[25:16] != 10'd0 || word[1:0] != 2'b01)
+      fail($sformatf("STATUS with 20 events and res_ready low reads %h", word));
+    note($sformatf("egress holds %0d results with res_ready low", capacity));
+    ready_mode = READY_HIGH;
+    wait_idle();
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_events;
+    longint parks;
+    longint events;
+    longint rate;
+    pool.delete();
+    for (int i = 0; i < 1024; i++)
+      pool.push_back((i * 1237) % CONNS);
+    ops_mode = OPS_WORKLOAD;
+    collide_permille = 80;
+    ready_mode = READY_HIGH;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(1500);
+    start_cycle = cycle;
+    start_events = n_accepted;
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    wait_cycles(6000);
+    events = n_accepted - start_events;
+    rate = events * 1000 / (cycle - start_cycle);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    note($sformatf("%0d events accepted in %0d cycles", events, cycle - start_cycle));
+    drain();
+    read_counter(ADDR_PARKS_LO, parks);
+    note($sformatf("%0d of %0d events parked (%0d per thousand)", parks, n_accepted, parks * 1000 / n_accepted));
+    check_quiet(-1);
+    $display("FIGURE events_per_kcycle %0d", rate);
+  endtask
+
+  // WAKEUP
+  // A waiter's lock check is placed from its result edge, less the check-to-result
+  // latency of a lone event (K = 1, E = 1), and the holder's write-back one edge before its result.
+  task automatic test_wakeup();
+    int     ops [3];
+    int     worst;
+    int     wake;
+    int     conn;
+    int     tags [3];
+    int     waiters;
+    longint start;
+    ops = '{int'(OP_TWO), int'(OP_THREE), int'(OP_FOUR)};
+    for (int i = 0; i < 3; i++)
+      measure_lone(ops[i]);
+    worst = 0;
+    for (int i = 0; i < 12; i++) begin
+      wait_idle();
+      conn = fresh_conn();
+      waiters = (i < 9) ? 1 : 2;
+      start = cycle + 4;
+      tags[0] = offer(make_event(conn, ops[i % 3]), start);
+      for (int w = 1; w <= waiters; w++)
+        tags[w] = offer(make_event(conn, ops[(i / 3 + w) % 3]), start + w);
+      n_parks_planned += waiters;
+      wait_idle();
+      for (int w = 0; w <= waiters; w++)
+        if (accept_edge[tags[w]] != start + w)
+          fail($sformatf("event %0d of the pair accepted at edge %0d, offered for %0d", w, accept_edge[tags[w]], start + w));
+      for (int w = 1; w <= waiters; w++) begin
+        wake = int'(result_edge[tags[w]] - result_edge[tags[w - 1]]) - int'(lone_latency[ops[(i / 3 + w) % 3]]) + 3;
+        note($sformatf("wake %0d of connection %0d: lock check %0d cycles after the write-back", w, conn, wake));
+        if (wake > worst)
+          worst = wake;
+      end
+    end
+    check_quiet(n_parks_planned);
+    $display("FIGURE wakeup_cycles %0d", worst);
+  endtask
+
+  // ORDER
+  // A same-connection event parks with its lock check in cycle W + offset, W being the write-back
+  // of the holder of a lock with one or two waiters. With cross set, it parks onto another
+  // connection whose list is being woken at the same time.
+  task automatic park_around_release(input int waiters, input bit across, input int offset);
+    int     conn;
+    int     other;
+    int     holder_tag;
+    int     late_tag;
+    longint start;
+    longint late_edge;
+    wait_idle();
+    conn = fresh_conn();
+    other = fresh_conn();
+    start = cycle + 4;
+    if (across) begin
+      for (int i = 0; i < 3; i++)
+        void'(offer(make_event(other, OP_FOUR), start + i));
+      n_parks_planned += 2;
+      start += 3;
+    end
+    holder_tag = offer(make_event(conn, OP_TWO), start);
+    for (int i = 1; i <= waiters; i++)
+      void'(offer(make_event(conn, OP_THREE), start + i));
+    n_parks_planned += waiters;
+    late_edge = start + lone_latency[OP_TWO] - 3 + offset;
+    if (late_edge <= start + waiters)
+      fail("sweep offset falls before the waiters");
+    late_tag = offer(make_event(across ? other : conn, OP_FOUR), late_edge);
+    n_parks_planned += 1;
+    wait_idle();
+    if (accept_edge[holder_tag] != start || accept_edge[late_tag] != late_edge)
+      fail($sformatf("sweep events accepted at %0d and %0d, offered for %0d and %0d",
+                     accept_edge[holder_tag], accept_edge[late_tag], start, late_edge));
+  endtask
+
+  // LANES + 1 locks with one waiter each are released on consecutive cycles when res_ready rises,
+  // so the last wake waits for room in the waiter queue; a new event of the last connection
+  // is offered at the given offset from that rise.
+  task automatic waiter_queue_full(input int capacity, input int offset);
+    int     conns [LANES + 1];
+    longint rise;
+    wait_idle();
+    ready_mode = READY_LOW;
+    for (int i = 0; i < capacity; i++)
+      void'(offer(make_event(fresh_conn(), OP_TWO), 0));
+    wait_cycles(80);
+    for (int i = 0; i <= LANES; i++) begin
+      conns[i] = fresh_conn();
+      void'(offer(make_event(conns[i], OP_TWO), 0));
+    end
+    wait_cycles(50);
+    for (int i = 0; i <= LANES; i++)
+      void'(offer(make_event(conns[i], OP_THREE), 0));
+    wait_cycles(30);
+    at_core_step();
+    ready_mode = READY_HIGH;
+    rise = cycle + 1;
+    void'(offer(make_event(conns[LANES], OP_FOUR), rise + offset));
+    n_parks_planned += LANES + 2;
+    wait_idle();
+  endtask
+
+  task automatic test_order();
+    int capacity;
+    measure_lone(OP_TWO);
+    measure_lone(OP_THREE);
+    measure_lone(OP_FOUR);
+
+    for (int variant = 0; variant < 4; variant++)
+      for (int offset = -3; offset <= 8; offset++)
+        park_around_release(1 + variant / 2, variant % 2, offset);
+    check_quiet(n_parks_planned);
+
+    probe_egress(capacity);
+    for (int offset = 0; offset <= 14; offset++)
+      waiter_queue_full(capacity, offset);
+    check_quiet(n_parks_planned);
+
+    use_pool(6);
+    ops_mode = OPS_ANY;
+    collide_permille = 0;
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(3000);
+    check_quiet(-1);
+  endtask
+
+  // BACKPRESSURE
+  // A lane takes reads for two banks back to back while completions write the same two banks.
+  task automatic two_bank_burst(input int capacity, input int offset);
+    int     banks [2];
+    longint rise;
+    wait_idle();
+    banks[0] = rand_below(8);
+    banks[1] = (banks[0] + 1 + rand_below(7)) % 8;
+    ready_mode = READY_LOW;
+    for (int i = 0; i < capacity + 14; i++)
+      void'(offer(make_event(conn_of_bank(banks[i % 2]), OP_FOUR), 0));
+    wait_cycles(80);
+    at_core_step();
+    ready_mode = READY_HIGH;
+    rise = cycle + 1;
+    for (int i = 0; i < 8; i++)
+      void'(offer(make_event(conn_of_bank(banks[i % 2]), (i < 4) ? OP_TWO : OP_FOUR), rise + offset + i));
+    wait_idle();
+  endtask
+
+  task automatic test_backpressure();
+    int capacity;
+    use_pool(64);
+    ops_mode = OPS_WORKLOAD;
+    collide_permille = 150;
+    ready_mode = READY_BURSTS;
+    ready_percent = 90;
+    burst_low_max = 800;
+    burst_high_max = 300;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(8000);
+    ready_mode = READY_RANDOM;
+    ready_percent = 20;
+    wait_cycles(1500);
+    check_quiet(-1);
+
+    probe_egress(capacity);
+    for (int offset = 0; offset < 12; offset++)
+      two_bank_burst(capacity, offset);
+    check_quiet(-1);
+  endtask
+
+  // PARK_FULL
+  task automatic test_park_full();
+    logic [31:0] word;
+    int     holders [3];
+    int     stuck;
+    int     fillers;
+    longint stalls_before;
+    longint stalls_after;
+    ready_mode = READY_LOW;
+    fillers = 0;
+    stuck = 0;
+    while (stuck == 0 && fillers < 40) begin
+      for (int i = 0; i < 10; i++)
+        void'(offer(make_event(fresh_conn(), OP_TWO), 0));
+      fillers += 10;
+      wait_cycles(150);
+      read_status(word);
+      stuck = int'(word[14:8]);
+    end
+    if (stuck == 0)
+      fail("no lock held with 40 events and res_ready low");
+
+    for (int i = 0; i < 3; i++) begin
+      holders[i] = fresh_conn();
+      void'(offer(make_event(holders[i], OP_TWO), 0));
+    end
+    wait_cycles(80);
+    reg_expect(ADDR_STATUS, {6'd0, 10'd0, 1'b0, 7'(stuck + 3), 6'd0, 2'b01}, "STATUS with three holders");
+
+    for (int i = 0; i < 100; i++)
+      void'(offer(make_event(holders[i % 3], pick_opcode()), 0));
+    wait_idle_offers();
+    wait_cycles(20);
+    reg_expect(ADDR_STATUS, {6'd0, 10'd100, 1'b0, 7'(stuck + 3), 6'd0, 2'b01}, "STATUS with 100 parked");
+    expect_counter(ADDR_PARKS_LO, 100, "PARKS");
+
+    for (int i = 0; i < 420; i++)
+      void'(offer(make_event(holders[i % 3], pick_opcode()), 0));
+    wait_cycles(600);
+    reg_expect(ADDR_STATUS, {6'd0, 10'd512, 1'b0, 7'(stuck + 3), 6'd0, 2'b01}, "STATUS with parking full");
+    expect_counter(ADDR_PARKS_LO, 512, "PARKS with parking full");
+    if (cycle - last_ready_high < 200)
+      fail($sformatf("ev_ready high %0d cycles ago with parking full", cycle - last_ready_high));
+    read_counter(ADDR_STALLS_LO, stalls_before);
+    wait_cycles(200);
+    read_counter(ADDR_STALLS_LO, stalls_after);
+    if (stalls_after - stalls_before < 200)
+      fail($sformatf("STALLS rose by %0d over more than 200 held cycles", stalls_after - stalls_before));
+
+    ready_mode = READY_HIGH;
+    wait_idle();
+    check_quiet(520);
+
+    use_pool(4);
+    ops_mode = OPS_ANY;
+    collide_permille = 0;
+    ready_mode = READY_BURSTS;
+    ready_percent = 70;
+    burst_low_max = 900;
+    burst_high_max = 200;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(6000);
+    check_quiet(-1);
+  endtask
+
+  task automatic wait_idle_offers();
+    int waited;
+    waited = 0;
+    while (offer_q.size() != 0 || ev_valid) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > 5000) begin
+        fail("offers not accepted");
+        give_up = 1'b1;
+      end
+    end
+  endtask
+
+  // SET_FULL
+  // Four locks fill one set and a fifth connection of the set waits; it must take the way freed
+  // by the first release in the release cycle and count one stall for every cycle held.
+  task automatic set_full_case(input int set, input int first_bank, input int kind);
+    int     conns [6];
+    int     tags [6];
+    longint start;
+    longint first_result;
+    longint stalls_before;
+    longint stalls_after;
+    longint held;
+    read_counter(ADDR_STALLS_LO, stalls_before);
+    wait_idle();
+    for (int i = 0; i < 5; i++) begin
+      conns[i] = conn_in(set, (first_bank + i) % 8);
+      if (set_hash(11'(conns[i])) != 4'(set))
+        fail("bench error: connection outside its set");
+    end
+    if (kind == 1)
+      conns[4] = conns[1];
+    conns[5] = conns[3];
+    start = cycle + 4;
+    for (int i = 0; i < 4; i++)
+      tags[i] = offer(make_event(conns[i], OP_TWO), start + i);
+    tags[4] = offer(make_event(conns[4], OP_THREE), start + 4);
+    if (kind == 1)
+      n_parks_planned += 1;
+    if (kind == 2) begin
+      tags[5] = offer(make_event(conns[5], OP_THREE), start + 5);
+      n_parks_planned += 1;
+    end
+    wait_idle();
+    read_counter(ADDR_STALLS_LO, stalls_after);
+    first_result = result_edge[tags[0]];
+    for (int i = 1; i < 4; i++)
+      if (result_edge[tags[i]] < first_result)
+        first_result = result_edge[tags[i]];
+    if (kind == 1) begin
+      if (stalls_after != stalls_before)
+        fail($sformatf("%0d stall cycles for a park into a full set", stalls_after - stalls_before));
+    end else begin
+      held = first_result - accept_edge[tags[4]] - 3;
+      if (stalls_after - stalls_before < held || (kind == 0 && stalls_after - stalls_before != held))
+        fail($sformatf("set full for %0d cycles counted %0d stall cycles", held, stalls_after - stalls_before));
+      if (kind == 0 && result_edge[tags[4]] != first_result + lone_latency[OP_THREE] - 3)
+        fail($sformatf("waiting event's result at edge %0d, expected %0d from the first release",
+                       result_edge[tags[4]], first_result + lone_latency[OP_THREE] - 3));
+    end
+  endtask
+
+  task automatic test_set_full();
+    int sets [2];
+    measure_lone(OP_TWO);
+    measure_lone(OP_THREE);
+    for (int i = 0; i < 12; i++)
+      set_full_case(rand_below(16), i % 8, i % 3);
+    check_quiet(n_parks_planned);
+
+    sets[0] = rand_below(16);
+    sets[1] = (sets[0] + 1 + rand_below(15)) % 16;
+    pool.delete();
+    for (int i = 0; i < 24; i++)
+      pool.push_back(conn_in(sets[i % 2], rand_below(8)));
+    ops_mode = OPS_WORKLOAD;
+    collide_permille = 50;
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(3000);
+    check_quiet(-1);
+  endtask
+
+  // REGS
+  row_t pattern_a [3];
+  row_t pattern_b [3];
+
+  task automatic check_counter_live(input logic [11:0] addr_lo, input bit events, input string name);
+    logic [31:0] low;
+    logic [31:0] high;
+    longint lower;
+    longint upper;
+    reg_read(addr_lo, low);
+    lower = (events ? accepted_at_req : results_at_req) - 2;
+    upper = events ? accepted_at_ack : results_at_ack;
+    if (longint'(low) < lower || longint'(low) > upper)
+      fail($sformatf("%s low word %0d read while counting, outside %0d..%0d", name, low, lower, upper));
+    reg_read(addr_lo + 12'd1, high);
+    if (high != 32'd0)
+      fail($sformatf("%s high word snapshot %h, expected 0", name, high));
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] word;
+    logic [11:0] unmapped [16];
+    row_t        row;
+    longint      previous_parks;
+    longint      previous_stalls;
+    longint      value;
+    longint      clear_at_req;
+    longint      clear_at_ack;
+
+    reg_expect(ADDR_ID, ID_VALUE, "ID");
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after reset");
+    reg_expect(ADDR_STATUS, STATUS_QUIET, "STATUS after reset");
+    for (int i = 0; i < 8; i++)
+      reg_expect(ADDR_EVENTS_LO + 12'(i), 32'd0, "counter after reset");
+    for (int op = 0; op < OPCODES; op++)
+      expect_row(op, reset_row(op));
+
+    unmapped = '{12'h003, 12'h00F, 12'h018, 12'h01F, 12'h020, 12'h0FF, 12'h110, 12'h11F,
+                 12'h200, 12'h401, 12'h411, 12'h501, 12'h801, 12'h901, 12'h911, 12'hFFF};
+    foreach (unmapped[i]) begin
+      reg_write(unmapped[i], 32'hFFFF_FFFF);
+      reg_expect(unmapped[i], 32'd0, "unmapped address");
+    end
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    for (int i = 0; i < 8; i++)
+      reg_write(ADDR_EVENTS_LO + 12'(i), 32'hFFFF_FFFF);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after unmapped writes");
+    reg_expect(ADDR_STATUS, STATUS_QUIET, "STATUS after a write");
+    for (int i = 0; i < 8; i++)
+      reg_expect(ADDR_EVENTS_LO + 12'(i), 32'd0, "counter after a write");
+    for (int op = 0; op < OPCODES; op++)
+      expect_row(op, reset_row(op));
+
+    // rows hold only their fields
+    for (int op = 0; op < OPCODES; op++) begin
+      word = rand32();
+      reg_write(ADDR_OPCODE + 12'(op), word);
+      expect_row(op, word_row(word));
+    end
+    use_pool(32);
+    ops_mode = OPS_ANY;
+    collide_permille = 100;
+    ready_mode = READY_HIGH;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(800);
+    check_quiet(-1);
+
+    // rows rewritten under traffic
+    pattern_a[0] = make_row(3, UOP_COUNT, UOP_COUNT, UOP_COUNT, UOP_COUNT);
+    pattern_b[0] = make_row(3, UOP_ACK, UOP_ACK, UOP_ACK, UOP_ACK);
+    pattern_a[1] = make_row(3, UOP_SEQ, UOP_SEQ, UOP_SEQ, UOP_SEQ);
+    pattern_b[1] = make_row(3, UOP_COUNT, UOP_COUNT, UOP_COUNT, UOP_COUNT);
+    pattern_a[2] = make_row(1, UOP_COUNT, UOP_COUNT, UOP_NOP, UOP_NOP);
+    pattern_b[2] = make_row(3, UOP_ACK, UOP_ACK, UOP_ACK, UOP_ACK);
+    for (int i = 0; i < 3; i++)
+      reg_write(ADDR_OPCODE + 12'(10 + i), row_word(pattern_a[i]));
+    use_pool(256);
+    op_list = '{10, 10, 11, 11, 12, 12, 0, 2, 7, 9};
+    ops_mode = OPS_LIST;
+    collide_permille = 100;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(200);
+    for (int i = 0; i < 36; i++) begin
+      row = ((i / 3) % 2 == 0) ? pattern_b[i % 3] : pattern_a[i % 3];
+      reg_write(ADDR_OPCODE + 12'(10 + i % 3), row_word(row) | (rand32() & 32'hFFF0_000C));
+      if (i % 6 == 5) begin
+        check_counter_live(ADDR_EVENTS_LO, 1'b1, "EVENTS");
+        check_counter_live(ADDR_RESULTS_LO, 1'b0, "RESULTS");
+      end
+      wait_cycles(rand_below(60));
+    end
+    check_quiet(-1);
+    for (int i = 0; i < 3; i++)
+      expect_row(10 + i, pattern_a[i]);
+
+    // counters read while counting
+    gen_mode = GEN_RANDOM;
+    ready_mode = READY_RANDOM;
+    previous_parks = 0;
+    previous_stalls = 0;
+    for (int i = 0; i < 6; i++) begin
+      check_counter_live(ADDR_EVENTS_LO, 1'b1, "EVENTS");
+      check_counter_live(ADDR_RESULTS_LO, 1'b0, "RESULTS");
+      read_counter(ADDR_PARKS_LO, value);
+      if (value < previous_parks || value > n_accepted)
+        fail($sformatf("PARKS reads %0d after %0d", value, previous_parks));
+      previous_parks = value;
+      read_counter(ADDR_STALLS_LO, value);
+      if (value < previous_stalls)
+        fail($sformatf("STALLS reads %0d after %0d", value, previous_stalls));
+      previous_stalls = value;
+    end
+
+    // enable low: accepted events drain, ev_ready stays low, reg_rst_n alone keeps CTRL
+    reg_write(ADDR_CTRL, 32'd0);
+    wait_outstanding(4000);
+    reg_expect(ADDR_CTRL, 32'd0, "CTRL after disable");
+    reg_expect(ADDR_STATUS, STATUS_QUIET, "STATUS while disabled and drained");
+    #(rand_below(4000) / 1000.0);
+    pulse_resets(1'b0, 1'b1, RESET_NS);
+    wait_cycles(100);
+    reg_expect(ADDR_CTRL, 32'd0, "CTRL after reg_rst_n alone");
+    reg_write(ADDR_CTRL, 32'd1);
+    wait_cycles(400);
+
+    // clear at rest and under traffic
+    check_quiet(-1);
+    reg_write(ADDR_CTRL, 32'd3);
+    n_accepted = 0;
+    n_results = 0;
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after clear");
+    for (int i = 0; i < 8; i++)
+      reg_expect(ADDR_EVENTS_LO + 12'(i), 32'd0, "counter after clear");
+    gen_mode = GEN_RANDOM;
+    ready_mode = READY_HIGH;
+    wait_cycles(500);
+    check_quiet(-1);
+    gen_mode = GEN_RANDOM;
+    wait_cycles(300);
+    reg_write(ADDR_CTRL, 32'd3);
+    clear_at_req = accepted_at_req;
+    clear_at_ack = accepted_at_ack;
+    wait_cycles(100);
+    reg_read(ADDR_EVENTS_LO, word);
+    if (longint'(word) < accepted_at_req - clear_at_ack - 2 || longint'(word) > accepted_at_ack - clear_at_req)
+      fail($sformatf("EVENTS reads %0d after a clear under traffic, outside %0d..%0d", word,
+                     accepted_at_req - clear_at_ack - 2, accepted_at_ack - clear_at_req));
+    drain();
+  endtask
+
+  task automatic wait_outstanding(input int limit);
+    int waited;
+    waited = 0;
+    while (outstanding != 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("accepted events did not drain");
+        give_up = 1'b1;
+      end
+    end
+  endtask
+
+  // RESETS
+  task automatic touch_all(input bit fresh);
+    int order [$];
+    for (int c = 0; c < CONNS; c++)
+      order.push_back(c);
+    order.shuffle();
+    ready_mode = READY_HIGH;
+    foreach (order[i])
+      void'(offer(make_event(order[i], fresh ? op_list[rand_below(op_list.size())] : rand_below(16)), 0));
+    wait_idle();
+  endtask
+
+  task automatic random_phase();
+    #(rand_below(4000) / 1000.0);
+  endtask
+
+  // Length in core cycles of one register write, from rp_req rising to rp_ack falling.
+  task automatic measure_transfer(output int span);
+    longint start;
+    fork
+      reg_write(ADDR_OPCODE + 12'd12, row_word(reset_row(12)));
+      begin
+        wait (rp_req === 1'b1);
+        start = cycle;
+      end
+    join
+    span = int'(cycle - start);
+    note($sformatf("a register write takes %0d core cycles", span));
+  endtask
+
+  // kind: 0 core_rst_n, 1 reg_rst_n, 2 both
+  task automatic reset_in_transfer(input int kind, input int delay, input bit write);
+    row_t        row;
+    logic [31:0] word;
+    row = make_row(rand_below(4), 4'(rand32()), 4'(rand32()), 4'(rand32()), 4'(rand32()));
+    fork
+      if (write)
+        reg_write(ADDR_OPCODE + 12'd12, row_word(row));
+      else
+        reg_read(ADDR_ID, word);
+      begin
+        wait (rp_req === 1'b1);
+        repeat (delay) @(posedge core_clk);
+        #(rand_below(900) / 1000.0);
+        if (kind == 2)
+          pulse_both(rand_below(3000) / 1000.0);
+        else
+          pulse_resets(kind == 0, kind == 1, RESET_NS);
+      end
+    join
+    if (!write && word !== ID_VALUE)
+      fail($sformatf("ID read across a reset (kind %0d, cycle %0d) gave %h", kind, delay, word));
+    if (write) begin
+      reg_read(ADDR_OPCODE + 12'd12, word);
+      if (word !== row_word((kind == 1 || req_at_core_release) ? row : reset_row(12)))
+        fail($sformatf("OPCODE[12] reads %h after a reset (kind %0d) %0d cycles into its write of %h",
+                       word, kind, delay, row_word(row)));
+    end
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] word;
+    row_t        custom;
+    int          span;
+
+    // contexts everywhere nonzero
+    op_list = '{0, 1, 2, 7, 8, 9};
+    touch_all(1'b1);
+    check_quiet(-1);
+
+    // core_rst_n alone with the egress full and res_ready low
+    custom = make_row(2, UOP_COUNT, UOP_SEQ, UOP_ACK, UOP_NOP);
+    reg_write(ADDR_OPCODE + 12'd10, row_word(custom));
+    use_pool(256);
+    ops_mode = OPS_WORKLOAD;
+    collide_permille = 100;
+    ready_mode = READY_LOW;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(150);
+    if (res_valid !== 1'b1)
+      fail("res_valid low with the egress expected full");
+    random_phase();
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    ready_mode = READY_HIGH;
+    wait_ready();
+    wait_cycles(400);
+    gen_mode = GEN_OFF;
+    drain();
+    expect_row(10, reset_row(10));
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after core reset");
+
+    // zeroed contexts seen through events without INIT
+    touch_all(1'b1);
+    check_quiet(-1);
+
+    // an access held across each reset is performed after it
+    fork
+      reg_read(ADDR_STATUS, word);
+      begin
+        wait (rp_req === 1'b1);
+        #0.5;
+        pulse_resets(1'b1, 1'b0, RESET_NS);
+      end
+    join
+    if (word !== 32'h0000_0002)
+      fail($sformatf("STATUS read in the first access after core reset gave %h, expected zeroing in progress", word));
+    wait_ready();
+    fork
+      reg_read(ADDR_ID, word);
+      begin
+        wait (rp_req === 1'b1);
+        #0.5;
+        pulse_resets(1'b0, 1'b1, RESET_NS);
+      end
+    join
+    if (word !== ID_VALUE)
+      fail($sformatf("ID read across reg_rst_n gave %h", word));
+
+    // a request already held when each reset ends, and an event offered when ev_ready returns
+    fork
+      pulse_both(0.0);
+      begin
+        #1.0;
+        reg_read(ADDR_ID, word);
+      end
+    join
+    if (word !== ID_VALUE)
+      fail($sformatf("ID read at the release of both resets gave %h", word));
+    void'(offer(make_event(fresh_conn(), OP_FOUR), 0));
+    wait_ready();
+    wait_idle();
+
+    // reg_rst_n alone in traffic: rows, counters and events unaffected
+    custom = make_row(3, UOP_ACK, UOP_COUNT, UOP_TIMER, UOP_CREDIT);
+    reg_write(ADDR_OPCODE + 12'd11, row_word(custom));
+    ops_mode = OPS_ANY;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    gen_mode = GEN_RANDOM;
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles(100 + rand_below(200));
+      random_phase();
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+    end
+    wait_cycles(200);
+    check_quiet(-1);
+    expect_row(11, custom);
+
+    // both in traffic, then core_rst_n 300 ps and 100 ps before an edge that transfers
+    ops_mode = OPS_WORKLOAD;
+    ready_mode = READY_RANDOM;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(300);
+    random_phase();
+    pulse_both(rand_below(3000) / 1000.0);
+    wait_ready();
+    for (int i = 0; i < 2; i++) begin
+      ready_mode = READY_HIGH;
+      gen_mode = GEN_RANDOM;
+      wait_cycles(200 + rand_below(100));
+      do begin
+        @(negedge core_clk);
+        #0.01;
+      end while (!(ev_valid && ev_ready === 1'b1 && res_valid === 1'b1));
+      #(last_rise + core_period - ((i == 0) ? 0.3 : 0.1) - $realtime);
+      pulse_resets(1'b1, 1'b0, RESET_NS);
+      wait_ready();
+    end
+    wait_cycles(300);
+    gen_mode = GEN_OFF;
+    check_quiet(-1);
+
+    // a reset in each core cycle of a register transfer
+    measure_transfer(span);
+    for (int kind = 0; kind < 3; kind++)
+      for (int delay = 0; delay <= span + 2; delay++) begin
+        reset_in_transfer(kind, delay, 1'b1);
+        reset_in_transfer(kind, delay, 1'b0);
+      end
+    wait_ready();
+
+    ops_mode = OPS_WORKLOAD;
+    ready_mode = READY_RANDOM;
+    ready_percent = 90;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(1000);
+    check_quiet(-1);
+  endtask
+
+  // OPS
+  task automatic send_checked(input event_t e, input longint status, input longint rcv_nxt,
+                              input longint snd_una, input longint packets, input longint credit);
+    golden_fields(int'(e.tag), status, rcv_nxt, snd_una, packets, credit);
+    offer_fixed(e);
+    wait_idle();
+  endtask
+
+  function automatic event_t directed(int conn, int op, logic [31:0] seq, logic [31:0] ack,
+                                      logic [15:0] length, logic [15:0] window, logic [7:0] flags);
+    event_t e;
+    e = make_event(conn, op);
+    e.seq = seq;
+    e.ack = ack;
+    e.length = length;
+    e.window = window;
+    e.flags = flags;
+    return e;
+  endfunction
+
+  task automatic test_ops();
+    int   conn;
+    logic [31:0] word;
+
+    // reset table, edges of every micro-operation
+    conn = fresh_conn();
+    send_checked(directed(conn, 3, 32'hFFFF_FFF0, 32'h7FFF_FFF0, 16'h0020, 16'h0040, 8'h81),
+                 8'h80, 32'hFFFF_FFF0, 32'h7FFF_FFF0, 1, 0);
+    send_checked(directed(conn, 0, 32'hFFFF_FFF0, 32'h0, 16'h0020, 16'h0, 8'h0),
+                 8'h01, 32'h0000_0010, 32'h7FFF_FFF0, 2, 0);
+    for (int i = 0; i < 17; i++) begin
+      send_checked(directed(conn, 0, 32'h0, 32'h0, 16'h0005, 16'h0, 8'h0),
+                   8'h02, 32'h0000_0010, -1, 3 + i, -1);
+    end
+    send_checked(directed(conn, 1, 32'h0, 32'hFFFF_FFEF, 16'd100, 16'd100, 8'h0),
+                 8'h04, -1, 32'hFFFF_FFEF, 19, 0);
+    send_checked(directed(conn, 1, 32'h0, 32'h7FFF_FFEF, 16'd101, 16'd100, 8'h0),
+                 8'h18, -1, 32'hFFFF_FFEF, 19, 0);
+    send_checked(directed(conn, 1, 32'h0, 32'hFFFF_FFEF, 16'd0, 16'hFFFF, 8'h0),
+                 8'h08, -1, 32'hFFFF_FFEF, 19, 16'hFFFF);
+    send_checked(directed(conn, 1, 32'h0, 32'h0000_0005, 16'd0, 16'hFFFF, 8'h0),
+                 8'h04, -1, 32'h0000_0005, 19, 16'hFFFF);
+    send_checked(directed(conn, 1, 32'h0, 32'h0000_0005, 16'hFFFF, 16'd0, 8'h0),
+                 8'h08, -1, 32'h0000_0005, 19, 0);
+    send_checked(directed(conn, 6, 32'h0, 32'h0, 16'd0, 16'd2, 8'h80),
+                 8'h00, -1, -1, 20, -1);
+    send_checked(directed(conn, 6, 32'h0, 32'h0, 16'd0, 16'd9, 8'h7F),
+                 8'h00, -1, -1, 21, -1);
+    send_checked(directed(conn, 6, 32'h0, 32'h0, 16'd0, 16'd9, 8'h00),
+                 8'h00, -1, -1, 22, -1);
+    send_checked(directed(conn, 6, 32'h0, 32'h0, 16'd0, 16'd9, 8'h00),
+                 8'h20, -1, -1, 23, -1);
+    send_checked(directed(conn, 6, 32'h0, 32'h0, 16'd0, 16'd9, 8'h00),
+                 8'h20, -1, -1, 24, -1);
+    send_checked(directed(conn, 5, 32'h0, 32'h0, 16'd100, 16'd500, 8'h00),
+                 8'h00, -1, -1, 24, 400);
+    send_checked(directed(conn, 6, 32'h0, 32'h0, 16'd0, 16'd7, 8'h80),
+                 8'h00, -1, -1, 25, 400);
+    send_checked(directed(conn, 4, 32'h0, 32'h0, 16'd3, 16'd0, 8'h00),
+                 8'h40, -1, -1, 26, 0);
+    send_checked(directed(conn, 6, 32'h0, 32'h0, 16'd0, 16'd0, 8'h00),
+                 8'h20, -1, -1, 27, 0);
+
+    // every opcode of the reset table
+    pool.delete();
+    for (int i = 0; i < 8; i++)
+      pool.push_back(fresh_conn());
+    for (int op = 0; op < OPCODES; op++)
+      for (int i = 0; i < 12; i++)
+        void'(offer(make_event(pool[rand_below(8)], op), 0));
+    ready_mode = READY_HIGH;
+    wait_idle();
+    ops_mode = OPS_ANY;
+    collide_permille = 0;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(400);
+    check_quiet(-1);
+
+    // the step count and the unused codes
+    conn = fresh_conn();
+    send_checked(directed(conn, 3, 32'd1000, 32'd2000, 16'd10, 16'd300, 8'h00),
+                 8'h80, 1000, 2000, 1, 0);
+    for (int last = 0; last < 4; last++) begin
+      reg_write(ADDR_OPCODE + 12'd10, row_word(make_row(last, UOP_COUNT, UOP_COUNT, UOP_COUNT, UOP_COUNT)));
+      send_checked(directed(conn, 10, 32'd0, 32'd0, 16'd1, 16'd0, 8'h00),
+                   8'h00, 1000, 2000, 1 + (last + 1) * (last + 2) / 2, 0);
+    end
+    reg_write(ADDR_OPCODE + 12'd11, row_word(make_row(3, UOP_NOP, 4'd10, 4'd15, UOP_COUNT)));
+    send_checked(directed(conn, 11, 32'd0, 32'd0, 16'd1, 16'd0, 8'hFF),
+                 8'h00, 1000, 2000, 12, 0);
+    reg_write(ADDR_OPCODE + 12'd12, row_word(make_row(0, UOP_INIT, UOP_COUNT, UOP_COUNT, UOP_COUNT)));
+    send_checked(directed(conn, 12, 32'd1234, 32'd5678, 16'd1, 16'd0, 8'h00),
+                 8'h80, 1234, 5678, 0, 0);
+    reg_write(ADDR_OPCODE + 12'd13, row_word(make_row(2, UOP_CLOSE, UOP_INIT, UOP_COUNT, UOP_COUNT)));
+    send_checked(directed(conn, 13, 32'd77, 32'd88, 16'd1, 16'd0, 8'h00),
+                 8'hC0, 77, 88, 1, 0);
+    reg_write(ADDR_OPCODE + 12'd14, row_word(make_row(3, UOP_SEQ, UOP_SEQ, UOP_SEQ, UOP_SEQ)));
+    send_checked(directed(conn, 14, 32'd77, 32'd0, 16'd10, 16'd0, 8'h00),
+                 8'h03, 87, 88, 1, 0);
+    reg_write(ADDR_OPCODE + 12'd15, row_word(make_row(3, UOP_CREDIT, UOP_CREDIT, UOP_CREDIT, UOP_CREDIT)));
+    send_checked(directed(conn, 15, 32'd0, 32'd0, 16'd30, 16'd100, 8'h00),
+                 8'h00, 87, 88, 1, 280);
+    reg_write(ADDR_OPCODE + 12'd9, row_word(make_row(3, UOP_TIMER, UOP_TIMER, UOP_TIMER, UOP_WND)));
+    send_checked(directed(conn, 9, 32'd0, 32'd0, 16'd0, 16'd0, 8'h00),
+                 8'h20, 87, 88, 1, 280);
+    reg_write(ADDR_OPCODE + 12'd8, row_word(make_row(3, UOP_ACK, UOP_ACK, UOP_RCV, UOP_ACK)));
+    send_checked(directed(conn, 8, 32'd0, 32'd89, 16'd0, 16'd0, 8'h00),
+                 8'h0C, 87, 89, 1, 280);
+
+    // random rows, read back with their unused bits cleared
+    for (int op = 0; op < OPCODES; op++) begin
+      word = rand32();
+      reg_write(ADDR_OPCODE + 12'(op), word);
+      expect_row(op, word_row(word));
+    end
+    use_pool(8);
+    ops_mode = OPS_ANY;
+    collide_permille = 200;
+    ready_mode = READY_RANDOM;
+    ready_percent = 75;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(1500);
+    check_quiet(-1);
+  endtask
+
+
+  // MAIN SEQUENCE
+  initial begin
+    logic [31:0] word;
+    #0.001;
+    rng_state = rng_state ^ {32'(seed), 32'(seed) * 32'h2545_F491};
+    void'(rand32());
+    clear_model();
+    for (int t = 0; t < TAGS; t++) begin
+      accept_edge[t] = 0;
+      result_edge[t] = 0;
+      result_seen[t] = 1'b0;
+      golden_mask[t] = '0;
+      golden_value[t] = '0;
+    end
+    for (int op = 0; op < OPCODES; op++)
+      lone_latency[op] = 0;
+
+    // Outputs are judged only once both resets have acted.
+    #2.0;
+    checks_on = 1'b1;
+    #18.0;
+    reg_rst_n = 1'b1;
+    #3.1;
+    core_rst_n = 1'b1;
+    wait_ready(1000);
+    wait_cycles(2);
+    note($sformatf("ev_ready rose %0d cycles after core reset release", ready_rise_cycles));
+    ready_mode = READY_HIGH;
+
+    case (test_name)
+      "workload":     test_workload();
+      "wakeup":       test_wakeup();
+      "order":        test_order();
+      "backpressure": test_backpressure();
+      "park_full":    test_park_full();
+      "set_full":     test_set_full();
+      "regs":         test_regs();
+      "resets":       test_resets();
+      "ops":          test_ops();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (ambiguous != 0)
+      note($sformatf("%0d results matched two opcode rows with different contexts", ambiguous));
+    finish_run();
+  end
+
+  // Absolute limit of one run.
+  initial begin
+    #2000000.0;
+    fail("run exceeded 2 ms of simulated time");
+    finish_run();
+  end
+
+endmodule
