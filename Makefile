@@ -1,0 +1,96 @@
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn scan place check check-test FORCE
+
+# LAYOUT FLOW
+# Each stage writes a checkpoint in BUILD_DIR and reruns only when the content
+# of one of its inputs (scripts, settings or the previous checkpoint) changed.
+THREADS := 8
+export THREADS
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export BUILD_DIR ?= build/grazer
+export SIGNOFF_MODE := flow
+include tools/tools.mk
+
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := flow/grazer.sdc
+FLOW_COMMON := flow/libraries.tcl flow/wires.tcl $(SDC)
+
+# The stamp FILE.inputs holds the hashes of the rule's prerequisites and is
+# rewritten only when they change, so make goes by content rather than dates.
+define stamp_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+scan: $(BUILD_DIR)/4_scan.odb
+place: $(BUILD_DIR)/5_3_place.odb $(BUILD_DIR)/5_3_place_func_aged.rpt check
+
+# SYNTHESIS
+$(BUILD_DIR)/synth.inputs: $(RTL_FILES) tools/synth.tcl $(SDC) FORCE
+	$(call stamp_inputs,$(RTL_FILES) $(THREADS))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/synth.inputs
+	@mkdir -p $(BUILD_DIR)/synth
+	SYNTH_DIR=$(BUILD_DIR)/synth SDC_FILE=$(SDC) RTL_FILES="$(RTL_FILES)" $(synth_run) > $(BUILD_DIR)/synth/synth.log 2>&1
+	cp $(BUILD_DIR)/synth/grazer.v $@
+
+# FLOORPLAN, POWER GRID AND SCAN SWAP
+$(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.inputs
+	$(call layout_run,flow/floorplan.tcl,$(BUILD_DIR)/2_floorplan.log)
+
+$(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.inputs
+	$(call layout_run,flow/pdn.tcl,$(BUILD_DIR)/3_pdn.log)
+
+$(BUILD_DIR)/scan.inputs: $(BUILD_DIR)/3_pdn.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/4_scan.odb: $(BUILD_DIR)/scan.inputs
+	$(call layout_run,flow/scan_swap.tcl,$(BUILD_DIR)/4_scan.log)
+
+# PLACEMENT
+$(BUILD_DIR)/global.inputs: $(BUILD_DIR)/4_scan.odb flow/place_global.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/5_1_global.odb: $(BUILD_DIR)/global.inputs
+	$(call layout_run,flow/place_global.tcl,$(BUILD_DIR)/5_1_global.log)
+
+$(BUILD_DIR)/stitch.inputs: $(BUILD_DIR)/5_1_global.odb flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/5_2_stitch.odb: $(BUILD_DIR)/stitch.inputs
+	$(call layout_run,flow/scan_stitch.tcl,$(BUILD_DIR)/5_2_stitch.log)
+
+$(BUILD_DIR)/detail.inputs: $(BUILD_DIR)/5_2_stitch.odb flow/place_detail.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/5_3_place.odb: $(BUILD_DIR)/detail.inputs
+	$(call layout_run,flow/place_detail.tcl,$(BUILD_DIR)/5_3_place.log)
+
+# PLACEMENT REPORT IN THE MAIN MODE
+$(BUILD_DIR)/5_3_place_func_aged.rpt: $(BUILD_DIR)/5_3_place.odb flow/report_place.tcl
+	REPORT_MODE=func_aged $(call layout_run,flow/report_place.tcl,$(BUILD_DIR)/5_3_place_func_aged.log)
+	sed -n '/^mode /,$$p' $(BUILD_DIR)/5_3_place_func_aged.log > $@
+
+# FLOORPLAN AND SCAN CHECK
+# check-test runs the check on a floorplan that breaks its rules, and passes
+# only if the check fails there.
+CHECK_RUN = openroad -exit -no_init -no_splash -threads 1
+check: $(BUILD_DIR)/5_3_place.odb
+	FLOORPLAN_DEF=$(BUILD_DIR)/2_floorplan.def PLACED_DEF=$(BUILD_DIR)/5_3_place.def \
+	  $(CHECK_RUN) -log $(BUILD_DIR)/check_floorplan.log scripts/check_floorplan.tcl
+	DEF=$(BUILD_DIR)/2_floorplan.def $(CHECK_RUN) -log $(BUILD_DIR)/utilization_floorplan.log scripts/report_utilization.tcl
+	DEF=$(BUILD_DIR)/5_3_place.def $(CHECK_RUN) -log $(BUILD_DIR)/utilization_place.log scripts/report_utilization.tcl
+
+check-test:
+	! FLOORPLAN_DEF=tests/cases/bad_floorplan.def PLACED_DEF=tests/cases/bad_floorplan.def \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl

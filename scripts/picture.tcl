@@ -1,0 +1,21 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeram7_256x32.lef
+read_def $::env(DEF)
+
+
+# The whole die is named as the area, since save_image fails without one here.
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+# Supply nets and wires hide the cells at this size, so only cells, macros and pins are drawn.
+set options {}
+if {!([info exists ::env(LAYERS)] && $::env(LAYERS))} {
+  foreach control {Nets/Power Nets/Ground Layers/*} {
+    lappend options -display_option [list $control false]
+  }
+}
+save_image -area $area -width 1200 {*}$options $::env(IMAGE)
