@@ -1,5 +1,5 @@
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place check check-test FORCE
+.PHONY: synth floorplan pdn scan place picture check check-test FORCE
 
 # LAYOUT FLOW
 # Each stage writes a checkpoint in BUILD_DIR and reruns only when the content
@@ -81,6 +81,13 @@ $(BUILD_DIR)/5_3_place_func_aged.rpt: $(BUILD_DIR)/5_3_place.odb flow/report_pla
 	REPORT_MODE=func_aged $(call layout_run,flow/report_place.tcl,$(BUILD_DIR)/5_3_place_func_aged.log)
 	sed -n '/^mode /,$$p' $(BUILD_DIR)/5_3_place_func_aged.log > $@
 
+# PICTURE OF THE PLACEMENT
+picture: $(BUILD_DIR)/place.png
+
+$(BUILD_DIR)/place.png: $(BUILD_DIR)/5_3_place.odb scripts/picture.tcl
+	DEF=$(BUILD_DIR)/5_3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture.log scripts/picture.tcl
+
 # FLOORPLAN AND SCAN CHECK
 # check-test runs the check on a floorplan that breaks its rules, and passes
 # only if the check fails there.
@@ -94,3 +101,35 @@ check: $(BUILD_DIR)/5_3_place.odb
 check-test:
 	! FLOORPLAN_DEF=tests/cases/bad_floorplan.def PLACED_DEF=tests/cases/bad_floorplan.def \
 	  $(CHECK_RUN) scripts/check_floorplan.tcl
+
+# VERIFICATION AND SIGN-OFF
+# Each signoff run gets its own folder, because a run empties the folder it writes.
+SIGNOFF_CONFIG := signoff/grazer.toml
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: bench early equiv model docs ci signoff
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-bench
+
+early: $(BUILD_DIR)/5_3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_3_place.def --out build/signoff-early
+
+equiv: $(BUILD_DIR)/5_3_place.odb
+	$(equiv_run) $(BUILD_DIR)/5_3_place.v build/equiv
+
+model:
+	$(MAKE) -C model/protocol model
+	python3 model/grazer_ref.py --self-test
+	python3 model/grazer_perf.py
+
+docs:
+	mkdir -p build/docs
+	for file in README.rst doc/*.rst model/README.rst tools/README.rst; do \
+	  python3 -m docutils --halt=warning $$file build/docs/$$(basename $$file .rst).html || exit 1; \
+	done
+
+ci: docs bench place check-test early equiv
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/grazer

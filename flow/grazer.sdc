@@ -92,29 +92,22 @@ set_output_delay {*}$reg_ref -max $register_budget [get_ports {rp_ack rp_rdata[*
 set_output_delay {*}$reg_ref -min 0 [get_ports {rp_ack rp_rdata[*]}]
 
 # TEST PORTS
-# Chain 15 holds the reg_clk flops, so its ports are timed on that clock. The
-# functional modes hold scan_en low, so scan_in reaches no flop there and gets
-# no budget.
-if {$mode ne "func_aged" && $mode ne "func_fresh"} {
-  set core_test_budget [expr {0.4 * $core_period}]
-  set reg_test_budget [expr {0.4 * $reg_period}]
-  set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
-    scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-  set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
-    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-  set_input_delay {*}$core_ref -max $core_test_budget $core_test_inputs
-  set_input_delay {*}$core_ref -min 0 $core_test_inputs
-  set_output_delay {*}$core_ref -max $core_test_budget $core_test_outputs
-  set_output_delay {*}$core_ref -min 0 $core_test_outputs
-  set_input_delay {*}$reg_ref -max $reg_test_budget [get_ports {scan_in[15]}]
-  set_input_delay {*}$reg_ref -min 0 [get_ports {scan_in[15]}]
-  set_output_delay {*}$reg_ref -max $reg_test_budget [get_ports {scan_out[15]}]
-  set_output_delay {*}$reg_ref -min 0 [get_ports {scan_out[15]}]
-} else {
-  # The tester reads scan_out only in shift, where the shift modes time it, so
-  # its functional toggling from the last flop of each chain is not timed.
-  set_false_path -to [get_ports {scan_out[*]}]
-}
+# Chain 15 holds the reg_clk flops, so its ports are timed on that clock.
+set core_test_budget [expr {0.4 * $core_period}]
+set reg_test_budget [expr {0.4 * $reg_period}]
+set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
+  scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_ref -max $core_test_budget $core_test_inputs
+set_input_delay {*}$core_ref -min 0 $core_test_inputs
+set_output_delay {*}$core_ref -max $core_test_budget $core_test_outputs
+set_output_delay {*}$core_ref -min 0 $core_test_outputs
+set_input_delay {*}$reg_ref -max $reg_test_budget [get_ports {scan_in[15]}]
+set_input_delay {*}$reg_ref -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$reg_ref -max $reg_test_budget [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_ref -min 0 [get_ports {scan_out[15]}]
+
 # In the flow variant the free scan enable is timed on core_clk, and the
 # functional periods of the two clocks have no common edge. Its paths to the
 # reg_clk flops are left out there, and every signoff mode holds it constant.

@@ -67,6 +67,12 @@ puts [format "place_detail: SLVT share %.2f%% after the second repair" [slvt_sha
 
 # LEGALIZATION
 detailed_placement
+
+# Legalization moves cells by up to 20 um, which costs a few ps on wide input
+# fanouts, so the setup repair is repeated once on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
@@ -76,3 +82,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 write_db $build/5_3_place.odb
 write_def $build/5_3_place.def
+write_verilog $build/5_3_place.v

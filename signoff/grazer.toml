@@ -28,11 +28,11 @@ name = "shift_fresh"
 sdc = ["flow/grazer.sdc"]
 vars = { SIGNOFF_MODE = "shift_fresh" }
 
-# SCAN PORTS IN FUNCTIONAL MODES
-# The chains' ports keep the tester budget of the shift modes, so the scan
-# outputs driven by the last flop of each chain are not left unconstrained.
+# TEST PORTS IN THE FUNCTIONAL MODES
+# The scan ports keep the tester's budget of 40% of their clock's period in the
+# functional modes too, where scan_en holds them out of the flops' paths.
 [[timing.port]]
-name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func_aged", "func_fresh"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
