@@ -41,7 +41,10 @@ for lib in $libs; do
 done
 gatesyn ref --top grazer $lib_flags --remove-port scan_out \
   -o in/ref.v --findings in/ref.findings $sources > ref.log 2>&1
-cp "$root/$netlist" in/net.v
+# The copy of the netlist keeps scan_out as an inner wire.
+sed -e '0,/scan_in, scan_out)/s/scan_in, scan_out)/scan_in)/' -e 's/^  output \[15:0\] scan_out;/  wire [15:0] scan_out;/' \
+  "$root/$netlist" > in/net.v
+grep -q '^  wire \[15:0\] scan_out;' in/net.v
 
 lib_list=$(echo $libs | sed "s/ /', '/g")
 cat > job.yaml <<JOB

@@ -9,3 +9,4 @@ EQUIV_TOOL ?= eqcheck
 # layout_run SCRIPT,LOG: one flow stage, at the pinned thread count.
 synth_run = $(SYNTH_TOOL) tools/synth.tcl
 layout_run = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+equiv_run = tools/equiv.sh
