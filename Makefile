@@ -105,7 +105,7 @@ check-test:
 # VERIFICATION AND SIGN-OFF
 # Each signoff run gets its own folder, because a run empties the folder it writes.
 SIGNOFF_CONFIG := signoff/grazer.toml
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: bench early equiv model docs ci signoff
 

@@ -66,8 +66,8 @@ module grazer_tb;
   end
 
   // DEVICE UNDER TEST
-  logic         core_rst_n = 1'b0;
-  logic         reg_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
+  logic         reg_rst_n = 1'b1;
   logic         ev_valid = 1'b0;
   logic [127:0] ev_data = '0;
   logic         res_ready = 1'b0;
@@ -1498,6 +1498,12 @@ module grazer_tb;
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'd0, "unmapped address");
     end
+    // a write of 0 to each address one bit away from CTRL must leave enable set
+    for (int bit_index = 1; bit_index < 12; bit_index++) begin
+      if ((ADDR_CTRL ^ (12'd1 << bit_index)) != ADDR_OPCODE + 12'd1)
+        reg_write(ADDR_CTRL ^ (12'd1 << bit_index), 32'h0);
+    end
+    reg_expect(ADDR_CTRL, 32'd1, "CTRL after writes to its neighbouring addresses");
     reg_write(ADDR_ID, 32'h0);
     reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
     for (int i = 0; i < 8; i++)
@@ -1954,7 +1960,10 @@ module grazer_tb;
     for (int op = 0; op < OPCODES; op++)
       lone_latency[op] = 0;
 
-    // Outputs are judged only once both resets have acted.
+    // Both resets are asserted by an edge, so that their asynchronous clears act from any
+    // start state, and outputs are judged only once they have.
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
     #2.0;
     checks_on = 1'b1;
     #18.0;
