@@ -6,6 +6,7 @@ set -eu
 
 netlist=$1
 work=$(realpath -m "$2")
+hints=${3:-}
 root=$(pwd)
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${THREADS:-8}
@@ -41,12 +42,27 @@ for lib in $libs; do
 done
 gatesyn ref --top grazer $lib_flags --remove-port scan_out \
   -o in/ref.v --findings in/ref.findings $sources > ref.log 2>&1
-# The copy of the netlist keeps scan_out as an inner wire.
-sed -e '0,/scan_in, scan_out)/s/scan_in, scan_out)/scan_in)/' -e 's/^  output \[15:0\] scan_out;/  wire [15:0] scan_out;/' \
-  "$root/$netlist" > in/net.v
-grep -q '^  wire \[15:0\] scan_out;' in/net.v
+# The copy of the netlist keeps scan_out as an inner wire, and drops the tap
+# cells, which have no pins and no Liberty view.
+python3 - "$root/$netlist" in/net.v <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+header_end = text.index(");") + 2
+header = re.sub(r",\s*scan_out\s*\)", ")", text[:header_end])
+body, count = re.subn(r"^(\s*)output\s+\[15:0\]\s+scan_out;", r"\1wire [15:0] scan_out;", text[header_end:], flags=re.M)
+if count != 1 or "scan_out" in header:
+    sys.exit("scan_out port not found in " + sys.argv[1])
+body = re.sub(r"^\s*TAPCELL_\w+\s+\S+\s*\(\s*\);\n", "", body, flags=re.M)
+open(sys.argv[2], "w").write(header + body)
+PY
 
 lib_list=$(echo $libs | sed "s/ /', '/g")
+hint_line=""
+if [ -n "$hints" ]; then
+  cp -r "$root/$hints" in/hints
+  hint_line="hints: ['in/hints']"
+fi
+
 cat > job.yaml <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -60,10 +76,13 @@ coarse_cells: true
 clock: [core_clk, reg_clk]
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+reset: {core_rst_n: 0, reg_rst_n: 0}
+reset_cycles: 4
 threads: $threads
 budget_wall_s: 3000
 report_json: report.json
 log_file: equiv.log
+$hint_line
 JOB
 
 eqcheck --config job.yaml

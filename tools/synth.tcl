@@ -42,7 +42,8 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 
 # SYNTHESIS
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
+write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
