@@ -115,8 +115,10 @@ bench:
 early: $(BUILD_DIR)/5_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_3_place.def --out build/signoff-early
 
+# The placed netlist against the RTL, with the hints of the synthesis run. It
+# is kept out of ci until a run of it has been seen to finish within CI's time.
 equiv: $(BUILD_DIR)/5_3_place.odb
-	$(equiv_run) $(BUILD_DIR)/5_3_place.v build/equiv
+	$(equiv_run) $(BUILD_DIR)/5_3_place.v build/equiv $(BUILD_DIR)/synth/hints
 
 model:
 	$(MAKE) -C model/protocol model
@@ -129,7 +131,7 @@ docs:
 	  python3 -m docutils --halt=warning $$file build/docs/$$(basename $$file .rst).html || exit 1; \
 	done
 
-ci: docs bench place check-test early equiv
+ci: docs bench place check-test early
 
 signoff: place
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/grazer

@@ -5,7 +5,8 @@ Grazer-CUE design review
 The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets.
 Only faults that a case could show are kept. R1 to R9 come from that review,
-and S1 and S2 from a second review of the fixed plan. The fixes are written into the specification (``doc/plan.rst``).
+S1 and S2 from a second review of the fixed plan, and D1 from the
+testbench work. The fixes are written into the specification (``doc/plan.rst``).
 A finding stays open until the run or check that covers it passes.
 
 .. list-table::
@@ -131,6 +132,17 @@ A finding stays open until the run or check that covers it passes.
        at most one grant per cycle.
      - Workload and order runs, assertion of one return per lane per cycle
      - closed: backpressure run passes, one-return assertion holds
+   * - D1
+     - Seven context fields (``snd_nxt``, ``rcv_wnd``, ``snd_wnd``,
+       ``bytes``, ``state``, ``flags_seen``, ``errors``) are updated but
+       reach no result field and no register, so a fault in them cannot be
+       seen at the ports. A mutant inverting one ``snd_wnd`` bit in a lane
+       survives every run.
+     - Medium
+     - None yet. A register-port window that reads a whole context, or
+       result fields for them, needs an interface change and its own review.
+     - Mutant survivor 24 of the mutants check
+     - open: found while writing the testbench
 
 Lesser remarks adopted:
 
