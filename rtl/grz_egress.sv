@@ -50,9 +50,12 @@ module grz_egress
     logic    clk_entry;
     result_t word;
 
+    // The entry at the write pointer is free whenever a result can commit,
+    // so it is written on every commit, bypass or not. This keeps res_ready
+    // out of the gate enable.
     grz_clock_gate u_gate_entry (
       .clk         (clk),
-      .enable      (push && write_pointer == POINTER_W'(entry)),
+      .enable      (commit_valid && write_pointer == POINTER_W'(entry)),
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
