@@ -1,5 +1,5 @@
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place picture check check-test FORCE
+.PHONY: synth floorplan pdn scan place cts route final picture check check-test FORCE
 
 # LAYOUT FLOW
 # Each stage writes a checkpoint in BUILD_DIR and reruns only when the content
@@ -10,6 +10,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR ?= build/grazer
 export SIGNOFF_MODE := flow
 include tools/tools.mk
+include scripts/checks.mk
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := flow/grazer.sdc
@@ -28,6 +29,9 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 scan: $(BUILD_DIR)/4_scan.odb
 place: $(BUILD_DIR)/5_3_place.odb $(BUILD_DIR)/5_3_place_func_aged.rpt check
+cts: $(BUILD_DIR)/6_3_cts.odb
+route: $(BUILD_DIR)/7_2_route.odb
+final: $(BUILD_DIR)/8_final.gds
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.inputs: $(RTL_FILES) tools/synth.tcl $(SDC) FORCE
@@ -76,6 +80,45 @@ $(BUILD_DIR)/detail.inputs: $(BUILD_DIR)/5_2_stitch.odb flow/place_detail.tcl $(
 $(BUILD_DIR)/5_3_place.odb: $(BUILD_DIR)/detail.inputs
 	$(call layout_run,flow/place_detail.tcl,$(BUILD_DIR)/5_3_place.log)
 
+# CLOCK TREE AND SCAN ORDER
+$(BUILD_DIR)/tree.inputs: $(BUILD_DIR)/5_3_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/6_1_tree.odb: $(BUILD_DIR)/tree.inputs
+	$(call layout_run,flow/cts.tcl,$(BUILD_DIR)/6_1_tree.log)
+
+$(BUILD_DIR)/reorder.inputs: $(BUILD_DIR)/6_1_tree.odb flow/scan_reorder.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/6_2_reorder.odb: $(BUILD_DIR)/reorder.inputs
+	$(call layout_run,flow/scan_reorder.tcl,$(BUILD_DIR)/6_2_reorder.log)
+
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/6_2_reorder.odb flow/cts_repair.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/6_3_cts.odb: $(BUILD_DIR)/cts.inputs
+	$(call layout_run,flow/cts_repair.tcl,$(BUILD_DIR)/6_3_cts.log)
+
+# ROUTING
+$(BUILD_DIR)/groute.inputs: $(BUILD_DIR)/6_3_cts.odb flow/route_global.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/7_1_groute.odb: $(BUILD_DIR)/groute.inputs
+	$(call layout_run,flow/route_global.tcl,$(BUILD_DIR)/7_1_groute.log)
+
+$(BUILD_DIR)/droute.inputs: $(BUILD_DIR)/7_1_groute.odb flow/route_detail.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/7_2_route.odb: $(BUILD_DIR)/droute.inputs
+	$(call layout_run,flow/route_detail.tcl,$(BUILD_DIR)/7_2_route.log)
+
+# FILL AND FINAL VIEWS
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/7_2_route.odb flow/finish.tcl FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/final.inputs
+	$(call layout_run,flow/finish.tcl,$(BUILD_DIR)/8_final.log)
+
 # PLACEMENT REPORT IN THE MAIN MODE
 $(BUILD_DIR)/5_3_place_func_aged.rpt: $(BUILD_DIR)/5_3_place.odb flow/report_place.tcl
 	REPORT_MODE=func_aged $(call layout_run,flow/report_place.tcl,$(BUILD_DIR)/5_3_place_func_aged.log)
@@ -107,7 +150,7 @@ check-test:
 SIGNOFF_CONFIG := signoff/grazer.toml
 CI_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: bench early equiv model docs ci signoff
+.PHONY: bench early equiv model docs ci signoff flow-result flow-result-test reset-sim reset-sim-test own-checks own-checks-test
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-bench
@@ -131,7 +174,43 @@ docs:
 	  python3 -m docutils --halt=warning $$file build/docs/$$(basename $$file .rst).html || exit 1; \
 	done
 
-ci: docs bench place check-test early
+# FLOW RESULT
+# CI fails on router violations or negative slack at the end of routing that
+# signoff/pending does not list. flow-result-test runs the check on a case
+# that has both and passes only if the check fails there.
+flow-result: $(BUILD_DIR)/7_2_route.odb
+	python3 scripts/check_flow.py $(BUILD_DIR)/7_2_route_drc.rpt $(BUILD_DIR)/7_2_route_result.txt signoff/pending
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/grazer
+flow-result-test:
+	! python3 scripts/check_flow.py tests/cases/flow_result/route_drc.rpt tests/cases/flow_result/route_result.txt \
+	  tests/cases/flow_result/pending
+
+# FOUR-STATE RESET SIMULATION
+# reset-sim-test holds the opcode table's clock gate closed while the core is
+# in reset and passes only if the check then reports unknown outputs.
+RESET_SIM_DIR ?= build/reset-sim
+RESET_SIM_FILES = $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/reset_four_state_tb.sv
+
+reset-sim:
+	@mkdir -p $(RESET_SIM_DIR)
+	$(call reset_sim_run,reset_four_state_tb,$(RESET_SIM_FILES),,$(RESET_SIM_DIR)/reset.log) \
+	  || { grep -E '^RESET FOUR-STATE|ERROR' $(RESET_SIM_DIR)/reset.log | head -40; exit 1; }
+	grep '^RESET FOUR-STATE PASS' $(RESET_SIM_DIR)/reset.log
+
+reset-sim-test:
+	@mkdir -p $(RESET_SIM_DIR)
+	! $(call reset_sim_run,reset_four_state_tb,$(RESET_SIM_FILES),+fault=table_gate,$(RESET_SIM_DIR)/fault.log)
+	grep '^RESET FOUR-STATE FAIL' $(RESET_SIM_DIR)/fault.log
+
+# OWN CHECKS ON THE FINAL LAYOUT
+own-checks: final check scan-sim slvt-share clock-layers reset-sim
+own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test reset-sim-test flow-result-test
+
+ci: docs bench check-test early route flow-result final own-checks-test
+
+# The own checks run after sign-off whatever its verdict, and either failure
+# fails the target.
+signoff: final
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/grazer || status=1; \
+	  $(MAKE) own-checks || status=1; exit $$status

@@ -124,10 +124,13 @@ set macro_width 16.72
 set macro_height 84.0
 set pointer_width 8.36
 set channel 10.0
+# Neighbouring macros keep a gap of four sites, because their obstructions
+# at a few nm apart break the metal spacing rules.
+set macro_gap 0.216
 proc place_pair {low high x y} {
   set x [place_at $low $x $y MY]
   set x [place_at $high [expr {$x + $::macro_width + $::channel}] $y R0]
-  return [expr {$x + $::macro_width}]
+  return [expr {$x + $::macro_width + $::macro_gap}]
 }
 
 # SOUTH ROW
@@ -136,8 +139,10 @@ proc place_pair {low high x y} {
 set pointer_channel 8.0
 set x [place_pair [macro_named {u_park\.u_payload_0\.u_macro$}] [macro_named {u_park\.u_payload_1\.u_macro$}] 0.0 0.0]
 set x [place_at [macro_named {u_park\.u_next_0\.u_macro$}] [expr {$x + $pointer_channel}] 0.0 R0]
-place_at [macro_named {u_park\.u_next_1\.u_macro$}] $x [expr {$macro_height / 2}] R0
-set x [expr {$x + $pointer_width}]
+# The upper pointer macro stands one row clear of the lower one, for the same
+# spacing reason as the gaps between pairs.
+place_at [macro_named {u_park\.u_next_1\.u_macro$}] $x [expr {$macro_height / 2 + $row_height}] R0
+set x [expr {$x + $pointer_width + $macro_gap}]
 for {set bank 0} {$bank < 5} {incr bank} {
   set low [macro_named "g_bank\\\[$bank\\\]\\.u_bank\\.u_sram_low\\.u_macro\$"]
   set high [macro_named "g_bank\\\[$bank\\\]\\.u_bank\\.u_sram_high\\.u_macro\$"]

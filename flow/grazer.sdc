@@ -114,13 +114,19 @@ set_output_delay {*}$reg_ref -min 0 [get_ports {scan_out[15]}]
 if {$mode eq "flow"} {
   set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
 }
+# Its setup paths at the functional period exist in no signoff mode, since the
+# shift modes hold it at 1 and the functional modes at 0, so the flow keeps
+# only its hold paths. They would otherwise reach the clock gates, which the
+# tree clocks about 200 ps ahead of their flops.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # RESETS
 if {$shift} {
-  set_input_delay {*}$core_ref -max $core_test_budget [get_ports core_rst_n]
-  set_input_delay {*}$core_ref -min 0 [get_ports core_rst_n]
-  set_input_delay {*}$reg_ref -max $reg_test_budget [get_ports reg_rst_n]
-  set_input_delay {*}$reg_ref -min 0 [get_ports reg_rst_n]
+  # The tester holds both resets released while it shifts, so no reset path
+  # switches in the shift modes.
+  set_case_analysis 1 [get_ports {core_rst_n reg_rst_n}]
 } else {
   # Both reset pins are asynchronous to both clocks, and their paths to the
   # synchronizers are bounded by one core period.

@@ -7,6 +7,11 @@ read_sdc $flow_dir/grazer.sdc
 source $flow_dir/wires.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own, so that its load and slew
+# do not depend on the logic behind it.
+buffer_ports -inputs -outputs
+
 # ELECTRICAL REPAIR
 # This also builds the scan_en tree, which reaches every scan flop and clock gate.
 estimate_parasitics -placement

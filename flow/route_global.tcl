@@ -1,0 +1,35 @@
+set flow_dir [file dirname [info script]]
+set build $::env(BUILD_DIR)
+
+read_db $build/6_3_cts.odb
+source $flow_dir/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $flow_dir/grazer.sdc
+source $flow_dir/wires.tcl
+
+# LAYERS
+# Signals use M2 to M7 with M1 for pin access only, and M8 and M9 carry the
+# grid alone. Clock nets keep the layer ranges that the tree stage gave them.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build/7_1_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/7_1_groute.odb

@@ -1,0 +1,60 @@
+# OWN CHECKS
+# Targets of the requirements that signoff does not measure. Each -test target
+# runs its check on a broken case and passes only if the check fails there for
+# the reason that the case was built for.
+FINAL_NETLIST ?= $(BUILD_DIR)/8_final.v
+FINAL_DEF ?= $(BUILD_DIR)/8_final.def
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SLVT_DEF ?= $(FINAL_DEF)
+CLOCK_DEF ?= $(FINAL_DEF)
+OWN_CHECK_RUN = openroad -exit -no_init -no_splash -threads 1
+SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+
+.PHONY: scan-sim scan-sim-test slvt-share slvt-share-test clock-layers clock-layers-test
+
+# SCAN SHIFT
+# scan_shift NETLIST,DIR traces the chains, builds the cell models from
+# Liberty and shifts every chain in the simulator.
+scan_shift = { mkdir -p $(2) && rm -f $(2)/scan_shift.log \
+  && python3 scripts/scan_chains.py $(1) $(2) \
+  && SCAN_SIM_DIR=$(2) yosys -q -c scripts/scan_cells.tcl \
+  && { $(call scan_sim_run,$(2),-v $(2)/cells.v $(SRAM_MODELS) $(1) scripts/scan_shift_tb.sv -f $(2)/chains.f) \
+         > $(2)/scan_shift.log 2>&1; status=$$?; grep -E '^(chain|SCAN SHIFT)|ERROR' $(2)/scan_shift.log; \
+       test $$status -eq 0; } \
+  && grep -q '^SCAN SHIFT PASS' $(2)/scan_shift.log; }
+
+scan-sim:
+	$(call scan_shift,$(SCAN_NETLIST),$(CHECKS_DIR)/scan)
+
+# One netlist has a scan input moved onto the flop's D net, the other a scan
+# enable tied low. The chain trace sees only the first.
+scan-sim-test:
+	@mkdir -p $(CHECKS_DIR)/scan-si $(CHECKS_DIR)/scan-se
+	python3 tests/cases/break_scan_chain.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan-si/broken.v si
+	! $(call scan_shift,$(CHECKS_DIR)/scan-si/broken.v,$(CHECKS_DIR)/scan-si)
+	grep -q '^SCAN SHIFT FAIL chain' $(CHECKS_DIR)/scan-si/scan_shift.log
+	python3 tests/cases/break_scan_chain.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan-se/broken.v se
+	! $(call scan_shift,$(CHECKS_DIR)/scan-se/broken.v,$(CHECKS_DIR)/scan-se)
+	grep -q '^SCAN SHIFT FAIL chain' $(CHECKS_DIR)/scan-se/scan_shift.log
+
+# SLVT SHARE
+slvt-share:
+	@mkdir -p $(CHECKS_DIR)
+	DEF=$(SLVT_DEF) $(OWN_CHECK_RUN) -log $(CHECKS_DIR)/slvt_share.log scripts/check_slvt_share.tcl
+
+slvt-share-test:
+	@mkdir -p $(CHECKS_DIR)
+	! DEF=tests/cases/slvt_heavy.def $(OWN_CHECK_RUN) -log $(CHECKS_DIR)/slvt_share_test.log scripts/check_slvt_share.tcl
+	grep -q '^FAIL SLVT share' $(CHECKS_DIR)/slvt_share_test.log
+
+# CLOCK WIRE BY LAYER
+clock-layers:
+	@mkdir -p $(CHECKS_DIR)
+	DEF=$(CLOCK_DEF) $(OWN_CHECK_RUN) -log $(CHECKS_DIR)/clock_layers.log scripts/check_clock_layers.tcl
+
+clock-layers-test:
+	@mkdir -p $(CHECKS_DIR)
+	! DEF=tests/cases/bad_clock_layers.def $(OWN_CHECK_RUN) -log $(CHECKS_DIR)/clock_layers_test.log \
+	  scripts/check_clock_layers.tcl
+	grep -q 'trunk nets have wire off M6/M7 beyond pin access: clk_root' $(CHECKS_DIR)/clock_layers_test.log
