@@ -1237,8 +1237,34 @@ module grazer_tb;
     wait_idle();
   endtask
 
+  // Three lone events of one bank and opcode go to consecutive lanes. The second one's read
+  // may lose its first cycle to the first one's write-back, and the third one's read starts
+  // one cycle later. Bank arbitration is round robin from the last grant, which was the
+  // first event's read, so the second event wins that cycle and its result leaves first.
+  int read_delays = 0;
+
+  task automatic read_after_write(input int bank, input int offset);
+    int     tags [3];
+    longint start;
+    wait_idle();
+    start = cycle + 4;
+    tags[0] = offer(make_event(conn_of_bank(bank), OP_TWO), start);
+    tags[1] = offer(make_event(conn_of_bank(bank), OP_TWO), start + offset);
+    tags[2] = offer(make_event(conn_of_bank(bank), OP_TWO), start + offset + 1);
+    wait_idle();
+    for (int i = 0; i < 3; i++)
+      if (accept_edge[tags[i]] != start + ((i == 0) ? 0 : offset + i - 1))
+        fail($sformatf("bank %0d event %0d accepted at edge %0d out of its slot", bank, i, accept_edge[tags[i]]));
+    if (result_edge[tags[1]] - accept_edge[tags[1]] > lone_latency[OP_TWO])
+      read_delays++;
+    if (result_edge[tags[2]] <= result_edge[tags[1]])
+      fail($sformatf("bank %0d, offset %0d: the later read overtook one that met a write (results at %0d and %0d)",
+                     bank, offset, result_edge[tags[1]], result_edge[tags[2]]));
+  endtask
+
   task automatic test_order();
     int capacity;
+    int sweeps;
     measure_lone(OP_TWO);
     measure_lone(OP_THREE);
     measure_lone(OP_FOUR);
@@ -1251,6 +1277,20 @@ module grazer_tb;
     probe_egress(capacity);
     for (int offset = 0; offset <= 14; offset++)
       waiter_queue_full(capacity, offset);
+    check_quiet(n_parks_planned);
+
+    // every bank, offsets around the write-back, and each lane for the first event
+    ready_mode = READY_HIGH;
+    sweeps = 0;
+    for (int bank = 0; bank < 8; bank++)
+      for (int offset = int'(lone_latency[OP_TWO]) - 10; offset <= int'(lone_latency[OP_TWO]) - 4; offset++)
+        for (int lane = 0; lane < LANES && offset > 0; lane++) begin
+          read_after_write(bank, offset);
+          sweeps++;
+        end
+    note($sformatf("%0d of %0d second reads met a write-back", read_delays, sweeps));
+    if (read_delays == 0)
+      fail("no read met a write-back in the bank sweep");
     check_quiet(n_parks_planned);
 
     use_pool(6);
