@@ -1,5 +1,5 @@
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route final picture check check-test FORCE
+.PHONY: synth floorplan pdn scan place cts route final picture picture-final check check-test FORCE
 
 # LAYOUT FLOW
 # Each stage writes a checkpoint in BUILD_DIR and reruns only when the content
@@ -131,6 +131,13 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/5_3_place.odb scripts/picture.tcl
 	DEF=$(BUILD_DIR)/5_3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture.log scripts/picture.tcl
 
+# PICTURE OF THE FINAL LAYOUT
+picture-final: $(BUILD_DIR)/final.png
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/8_final.gds scripts/picture.tcl
+	DEF=$(BUILD_DIR)/8_final.def IMAGE=$@ LAYERS=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture_final.log scripts/picture.tcl
+
 # FLOORPLAN AND SCAN CHECK
 # check-test runs the check on a floorplan that breaks its rules, and passes
 # only if the check fails there.
@@ -158,10 +165,10 @@ bench:
 early: $(BUILD_DIR)/5_3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_3_place.def --out build/signoff-early
 
-# The placed netlist against the RTL, with the hints of the synthesis run. It
-# is kept out of ci until a run of it has been seen to finish within CI's time.
-equiv: $(BUILD_DIR)/5_3_place.odb
-	$(equiv_run) $(BUILD_DIR)/5_3_place.v build/equiv $(BUILD_DIR)/synth/hints
+# The final netlist of the flow against the RTL, with the hints of the
+# synthesis run.
+equiv: $(BUILD_DIR)/8_final.gds
+	$(equiv_run) $(BUILD_DIR)/8_final.v build/equiv $(BUILD_DIR)/synth/hints
 
 model:
 	$(MAKE) -C model/protocol model
@@ -207,7 +214,7 @@ reset-sim-test:
 own-checks: final check scan-sim slvt-share clock-layers reset-sim
 own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test reset-sim-test flow-result-test
 
-ci: docs bench check-test early route flow-result final own-checks-test
+ci: docs bench check-test early route flow-result final equiv own-checks-test
 
 # The own checks run after sign-off whatever its verdict, and either failure
 # fails the target.

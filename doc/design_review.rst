@@ -71,7 +71,8 @@ A finding stays open until the run or check that covers it passes.
      - Every clock gate is enabled while its domain is in reset, and the
        zeroing controller keeps its gates enabled until the last row.
      - Resets run, four-state reset simulation
-     - open: resets run passes; the four-state reset simulation is not written
+     - closed: resets run passes, and the four-state reset simulation
+       (``make reset-sim``) sees no unknown control output after each reset
    * - R6
      - Opcode 3 is rewritten while a lane is at its second micro-operation
        of an opcode-3 event, which then runs a mix of both rows. A 48-bit
@@ -102,7 +103,8 @@ A finding stays open until the run or check that covers it passes.
        alone move the count by half. It stays at 160,000, and each synthesis
        stays under the machine's fit of about 110,000.
      - Sign-off power and IR at SS
-     - open: power and IR not run yet
+     - open: 6.6% (VDD) and 7.1% (VSS) on the first routed layout at
+       119 mW, fed at the bumps, before the M7 to M9 straps went to 10.8 um
    * - R9
      - The south macro row filled 305 of 312 um. With 9,800 um\ :sup:`2` of
        cells the box is 306.7 um wide, narrower than the row.
@@ -143,6 +145,17 @@ A finding stays open until the run or check that covers it passes.
        result fields for them, needs an interface change and its own review.
      - Mutant survivor 24 of the mutants check
      - open: found while writing the testbench
+   * - D2
+     - Two mutants change nothing that a port can show within the
+       specification. Without ``!rst_n`` in the ingress gate enable only
+       ``new_event`` and ``new_set`` keep old values after a reset, and every
+       use of them is qualified by the reset ``new_valid``. Without the reset
+       of ``u_sync_answer.q`` the flop still loads 0, because the
+       synchronized reset lasts two ``reg_clk`` edges after any pulse.
+     - Low
+     - None. The specification does not make these states visible.
+     - Mutant survivors 7 and 13 of the mutants check
+     - open: kept as survivors
 
 Lesser remarks adopted:
 

@@ -573,8 +573,8 @@ leaves less than 15 um.
 Power grid
 ----------
 
-The grid uses M1 and M2 rails, M5 and M6 straps, sparse M7 straps and a mesh
-on M8 and M9 that carries power only. M5 straps also run over the macros to
+The grid uses M1 and M2 rails, M5 and M6 straps at 5.4 um, and M7, M8 and M9
+straps that carry each rail every 10.8 um, M8 and M9 for power only. M5 straps also run over the macros to
 tie their M4 power pins. Taps lie within 30 um of every cell and every row is
 filled. Signals use M1 to M7.
 
@@ -583,10 +583,10 @@ strap. We assume a staggered area array with each rail at a 50 um pitch and
 the VDD and VSS bumps offset by 25 um in both directions, so that a bump of
 one rail sits at the centre of each square of the other. We register the
 array with VDD at (12.5 + 50 *i*, 12.5 + 50 *j*) um from the south-west
-corner, which gives about 25 feed points per rail over the L. The M9 straps of
-each rail lie on its bump columns, so that every feed point lands on a strap
-of its own net, and the sign-off IR analysis feeds each rail at these points
-only.
+corner, which gives 29 VDD and 24 VSS bumps over the L. We assume a 16 um
+pad, under which at least one M9 strap of the bump's own net lies wherever
+the bump lands, and the sign-off IR analysis feeds each rail at three points
+6 um apart on every such strap (``scripts/bump_sources.py`` writes them).
 
 The pitch is chosen because ASAP7's M9 is thin and the budget is 3% of
 0.63 V (18.9 mV) per rail at SS. A coarser array leaves too few feed points
@@ -617,17 +617,31 @@ Clocking
 
 Both clocks enter on the west edge. Every clock net above the leaf buffers is
 a trunk net and is routed on M6 and M7, apart from pin access, with double
-width and double spacing. The project's own clock script builds and routes
-the trunk from the data flow, along the corridor from the west pins to the
-elbow and into both macro rows. Leaf nets use M2 to M5. Clock nets keep a
-transition of at most 60 ps at every corner.
+spacing. A double-width rule cannot be kept on these layers, because the
+kit's width table for M6 and M7 has no width between 0.032 um and 0.16 um, so
+the router writes such wire back at the least width. The project's own clock
+script builds the register tree, marks every trunk net and gives leaf nets M4
+and M5. Leaves on M2 and M3 reached several hundred ps of slew at global
+route, and sink clusters are kept under 30 um across so that no leaf has to
+route round a macro. Clock nets keep a transition of at most 60 ps at every
+corner.
 
-The macro clock pins (25 fF each) hang on leaf buffers of the register tree,
-of about ``BUFx12f`` strength, rather than on a separate macro tree, so that
-each macro is clocked with the registers beside it. Register groups of 32
-bits or more with an enable are clocked through ``grz_clock_gate``
+The macro clock pins (25 fF each) hang on ``BUFx12f`` buffers beside the
+macros, tapped from the ungated register tree at the net nearest to the pin
+that arrives 90 to 140 ps (slow corner) before the registers next to the
+macro, with at most two macros on one net. The macros then clock 70 to
+140 ps ahead of their registers. Every macro input has 50 ps of hold, and
+with the macros at register depth its data pins took about 14,000 delay
+buffers. The lead gives the same time to the 257 ps aged read path, and the
+register paths into the macros are short. Register groups of 32 bits or more
+with an enable are clocked through ``grz_clock_gate``
 (``ICGx1_ASAP7_75t_R``). The port registers of ``ev_*`` and ``res_*`` are not
 gated, to keep their skew low.
+
+After the tree is built the scan chains are stitched again in the order in
+which a depth-first walk of the tree reaches the flops, so that nearly every
+shift hop joins two flops on one leaf buffer or on sibling leaves. On the
+first tree this took the shift paths' hold misses from 8,878 to 2.
 
 The register port crosses into ``core_clk`` by a toggle handshake with the
 address and data held stable while the toggle crosses (a qualified crossing).

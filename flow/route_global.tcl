@@ -13,6 +13,16 @@ source $flow_dir/wires.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
+# TEST MODE NETS
+# The flow holds test_mode at 0, so repairs see its nets as constant and
+# leave their slew alone, which sign-off still judges. They are repaired
+# once with the case analysis lifted.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $build/7_1_congestion.rpt
 

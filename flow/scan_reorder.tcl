@@ -70,6 +70,8 @@ lappend chains $reg_order
 # Placement repair may have buffered the scan ports, with buffers or pairs of
 # inverters, so each chain starts on the net that feeds a scan input behind
 # them, and ends on the input of the first buffer in front of its scan output.
+# The walk back from the output stops at a net with other loads, because a
+# repair buffer there also drives the last flop's functional fanout.
 proc chain_input {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   for {set depth 0} {$depth < 16} {incr depth} {
@@ -98,12 +100,18 @@ proc chain_output {port} {
   set input NULL
   for {set depth 0} {$depth < 16} {incr depth} {
     set driver NULL
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr loads
       }
     }
     if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    if {$input ne "NULL" && $loads != 1} {
       break
     }
     set input [[$driver getInst] findITerm A]

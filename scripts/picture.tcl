@@ -11,11 +11,14 @@ read_def $::env(DEF)
 # The whole die is named as the area, since save_image fails without one here.
 set die [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
-# Supply nets and wires hide the cells at this size, so only cells, macros and pins are drawn.
+# Supply nets hide the cells and signal wires at this size, so they are never
+# drawn, and wires only with LAYERS=1.
 set options {}
+set hidden {Nets/Power Nets/Ground}
 if {!([info exists ::env(LAYERS)] && $::env(LAYERS))} {
-  foreach control {Nets/Power Nets/Ground Layers/*} {
-    lappend options -display_option [list $control false]
-  }
+  lappend hidden Layers/*
+}
+foreach control $hidden {
+  lappend options -display_option [list $control false]
 }
 save_image -area $area -width 1200 {*}$options $::env(IMAGE)
