@@ -139,9 +139,10 @@ proc place_pair {low high x y} {
 set pointer_channel 8.0
 set x [place_pair [macro_named {u_park\.u_payload_0\.u_macro$}] [macro_named {u_park\.u_payload_1\.u_macro$}] 0.0 0.0]
 set x [place_at [macro_named {u_park\.u_next_0\.u_macro$}] [expr {$x + $pointer_channel}] 0.0 R0]
-# The upper pointer macro stands one row clear of the lower one, for the same
-# spacing reason as the gaps between pairs.
-place_at [macro_named {u_park\.u_next_1\.u_macro$}] $x [expr {$macro_height / 2 + $row_height}] R0
+# The upper pointer macro stands 2.16 um clear of the lower one, for the same
+# spacing reason as the gaps between pairs, which keeps its pins on the M4
+# tracks.
+place_at [macro_named {u_park\.u_next_1\.u_macro$}] $x [expr {$macro_height / 2 + $height_step}] R0
 set x [expr {$x + $pointer_width + $macro_gap}]
 for {set bank 0} {$bank < 5} {incr bank} {
   set low [macro_named "g_bank\\\[$bank\\\]\\.u_bank\\.u_sram_low\\.u_macro\$"]
