@@ -135,7 +135,7 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/5_3_place.odb scripts/picture.tcl
 picture-final: $(BUILD_DIR)/final.png
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/8_final.gds scripts/picture.tcl
-	DEF=$(BUILD_DIR)/8_final.def IMAGE=$@ LAYERS=1 QT_QPA_PLATFORM=offscreen \
+	DEF=$(BUILD_DIR)/8_final.def IMAGE=$@ LAYERS=1 WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture_final.log scripts/picture.tcl
 
 # FLOORPLAN AND SCAN CHECK

@@ -103,8 +103,9 @@ A finding stays open until the run or check that covers it passes.
        alone move the count by half. It stays at 160,000, and each synthesis
        stays under the machine's fit of about 110,000.
      - Sign-off power and IR at SS
-     - open: 6.6% (VDD) and 7.1% (VSS) on the first routed layout at
-       119 mW, fed at the bumps, before the M7 to M9 straps went to 10.8 um
+     - closed: 1.38% (VDD) and 2.20% (VSS) at SS on layout 2, fed at the
+       bumps (run full-2), after 6.6% and 7.1% on layout 1 with the M7 to M9
+       straps at 21.6 um
    * - R9
      - The south macro row filled 305 of 312 um. With 9,800 um\ :sup:`2` of
        cells the box is 306.7 um wide, narrower than the row.

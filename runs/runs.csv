@@ -3,3 +3,5 @@ synth-lanes4,2026-12-23,48f7053^,synthesis,-113,,,,,35434,62168,LANES 4 trial; l
 synth-lanes5,2026-12-23,48f7053,synthesis,-113,,,,,36591,69169,LANES 5 trial; chosen
 place-1,2026-12-23,4a52930,detailed placement,31.7,0,-18.4 (FF),,,14749,100980,ideal clocks; placement parasitics; hold before repair
 equiv-synth-1,2026-12-23,510ab17,equivalence,,,,,,,69228,synthesized netlist against the RTL with stages and hints; inconclusive after 2163 s (budget)
+layout-1,2026-12-23,4c665dc (RTL),signoff full-1,43.7,0,4.6 (FF),,1,16890,122402,first routed layout; macros at register depth; SIGNOFF FAIL; IR 6.6%/7.1%
+layout-2,2026-12-23,2113925,detailed route,4.2,0,6.1,,0,,,end of make route; extracted by the router; sign-off run full-2

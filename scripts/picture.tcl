@@ -21,4 +21,5 @@ if {!([info exists ::env(LAYERS)] && $::env(LAYERS))} {
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -area $area -width 1200 {*}$options $::env(IMAGE)
+set width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 1200}]
+save_image -area $area -width $width {*}$options $::env(IMAGE)
