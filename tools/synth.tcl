@@ -40,6 +40,9 @@ set_keep_registers
 set SIGNOFF_MODE func_aged
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+# The reset synchronizers' bypass gates stay the instantiated OR cells, so
+# that the raw reset pins end at a constant in functional mode.
+set_dont_touch [get_cells -hierarchical *u_bypass_gate*]
 
 # SYNTHESIS
 synthesize -effort medium -stages $out_dir/stages
