@@ -718,7 +718,12 @@ Flops with an asynchronous clear (the reset synchronizers and the crossing
 synchronizers) have no scan twin in the kit and stay off the chains, and no
 chain ends on a synchronizer's first stage. In ``test_mode`` the reset
 synchronizers pass the pins straight through, so the tester controls both
-resets. Every clock gate takes ``scan_en`` on its test enable. The SRAMs are
+resets. The bypass is one instantiated OR cell per synchronizer, whose
+output is 1 while ``test_mode`` is 0, so that in functional mode the raw pin
+ends at a constant and reaches no logic past the synchronizer; a plain
+multiplexer was mapped to an OA222 cell in consensus form, through which the
+raw pin stayed live (signoff crossings, run full-2). Every clock gate takes
+``scan_en`` on its test enable. The SRAMs are
 not on the chains. Their inputs and outputs are registered beside them and
 those registers are on the chains.
 
