@@ -77,6 +77,41 @@ detailed_placement
 # fanouts, so the setup repair is repeated once on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup
+
+# LATE PORT BUFFERS
+# buffer_ports leaves out test_mode, which the flow holds by case analysis,
+# and setup repair rebuffered core_rst_n so that the port drove a buffer and
+# a flop directly (signoff electrical, run full-2). After the last setup
+# repair, every input port that still reaches logic other than one buffer
+# gets one. Every read input's port net is then kept from later repair, so
+# that no later stage puts logic back on a port; unread inputs stay
+# unbuffered.
+foreach port [get_ports -quiet * -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in {core_clk reg_clk}} {
+    continue
+  }
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {![llength $loads]} {
+    continue
+  }
+  set buffered [expr {[llength $loads] == 1}]
+  if {$buffered} {
+    set master [[[lindex $loads 0] getInst] getMaster]
+    set buffered [string match BUF* [$master getName]]
+  }
+  if {!$buffered} {
+    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name ${name}_port_buf -net_name ${name}_port
+    puts "place_detail: port buffer added on $name"
+  }
+  set_dont_touch [get_nets $name]
+}
+
 detailed_placement
 check_placement -verbose
 

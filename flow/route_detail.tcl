@@ -10,7 +10,10 @@ source $flow_dir/wires.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/7_2_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+# M1 carries no routed wire, only the ways into pins. Routed M1 over a cell
+# pin widens the pin beside its V0, which the deck's V0.M1.AUX.3 rule fails
+# (signoff drc, runs full-2 and drc3).
+detailed_route -output_drc $build/7_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 check_wiring
 
 # REPAIR ON EXTRACTED WIRES
