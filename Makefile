@@ -1,5 +1,5 @@
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route final picture picture-final check check-test FORCE
+.PHONY: synth floorplan pdn scan place cts route route-eco final picture picture-final check check-test FORCE
 
 # LAYOUT FLOW
 # Each stage writes a checkpoint in BUILD_DIR and reruns only when the content
@@ -112,6 +112,19 @@ $(BUILD_DIR)/droute.inputs: $(BUILD_DIR)/7_1_groute.odb flow/route_detail.tcl $(
 $(BUILD_DIR)/7_2_route.odb: $(BUILD_DIR)/droute.inputs
 	$(call layout_run,flow/route_detail.tcl,$(BUILD_DIR)/7_2_route.log)
 
+# TRUNK JOG TRIAL
+# Not part of the flow: it reroutes, first, the trunk nets that keep jogs
+# below M6, and reports how many still do. On layout 3 it took 30 such nets
+# to 26, with and without timing (runs/2026-12-23-layout-4.rst), which is
+# too little to pay for a second detailed route.
+route-eco: $(BUILD_DIR)/7_3_eco.odb
+
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/7_2_route.odb flow/route_eco.tcl $(FLOW_COMMON) FORCE
+	$(call stamp_inputs,$(THREADS))
+
+$(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/eco.inputs
+	$(call layout_run,flow/route_eco.tcl,$(BUILD_DIR)/7_3_eco.log)
+
 # FILL AND FINAL VIEWS
 $(BUILD_DIR)/final.inputs: $(BUILD_DIR)/7_2_route.odb flow/finish.tcl FORCE
 	$(call stamp_inputs,$(THREADS))
@@ -155,7 +168,7 @@ check-test:
 # VERIFICATION AND SIGN-OFF
 # Each signoff run gets its own folder, because a run empties the folder it writes.
 SIGNOFF_CONFIG := signoff/grazer.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench early equiv model docs ci signoff flow-result flow-result-test reset-sim reset-sim-test own-checks own-checks-test
 

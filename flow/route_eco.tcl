@@ -1,0 +1,133 @@
+set flow_dir [file dirname [info script]]
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+
+read_db $build/7_2_route.odb
+source $flow_dir/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $flow_dir/grazer.sdc
+source $flow_dir/wires.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# TRUNK JOGS
+# The detailed route leaves a few clock trunk nets (those with the clock_trunk
+# rule of the tree stage) with short jogs below M6 where their M6 track is
+# taken by another trunk (layout 2, make clock-layers). Each such net loses its
+# wire and is routed again first, while every other wire stays.
+# A jog is wire below M6 that does not lie within access_um of one pin of
+# its net, which is how make clock-layers tells pin access.
+set access_um 2.0
+set block [ord::get_db_block]
+set margin [expr {round($access_um * [$block getDbUnitsPerMicron])}]
+
+proc wire_segments {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set points {}
+  set result {}
+  set layer ""
+  set previous {}
+  set virtual 0
+  while {1} {
+    set opcode [$decoder next]
+    switch $opcode {
+      0 - 2 - 3 {
+        set layer [[$decoder getLayer] getName]
+        set previous {}
+        set virtual [expr {$opcode == 3}]
+      }
+      1 {
+        set layer [[$decoder getLayer] getName]
+        set previous [dict get $points [$decoder getJunctionValue]]
+        set virtual 0
+      }
+      4 - 5 {
+        set point [lrange [expr {$opcode == 4 ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        dict set points [$decoder getJunctionId] $point
+        if {[llength $previous] && !$virtual} {
+          lappend result [list $layer {*}$previous {*}$point]
+        }
+        set previous $point
+      }
+      6 - 7 {
+        set layer [[$decoder getLayer] getName]
+        if {[llength $previous]} {
+          dict set points [$decoder getJunctionId] $previous
+        }
+      }
+      12 {
+        break
+      }
+    }
+  }
+  $decoder -delete
+  return $result
+}
+
+proc near_pin {boxes x0 y0 x1 y1 margin} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {min($x0, $x1) >= $left - $margin && max($x0, $x1) <= $right + $margin
+        && min($y0, $y1) >= $bottom - $margin && max($y0, $y1) <= $top + $margin} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc jogged_trunks {block margin} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach object [concat [$net getITerms] [$net getBTerms]] {
+      set box [$object getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach segment [wire_segments [$net getWire]] {
+      lassign $segment layer x0 y0 x1 y1
+      if {$layer in {M6 M7} || $x0 == $x1 && $y0 == $y1} {
+        continue
+      }
+      if {![near_pin $boxes $x0 $y0 $x1 $y1 $margin]} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+
+set jogged [jogged_trunks $block $margin]
+set names [lmap net $jogged {$net getName}]
+puts "route_eco: [llength $jogged] trunk nets with jogs off M6/M7: [join $names { }]"
+
+if {[llength $jogged]} {
+  global_route -start_incremental
+  foreach net $jogged {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build/7_3_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -first_nets $names
+  check_wiring
+  set left [jogged_trunks $block $margin]
+  puts "route_eco: [llength $left] trunk nets keep jogs off M6/M7: [join [lmap net $left {$net getName}] { }]"
+}
+
+# RESULT
+set_extraction_rules_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set result [open $build/7_3_eco_result.txt w]
+puts $result "setup_ps [format %.2f [sta::worst_slack -max]]"
+puts $result "hold_ps [format %.2f [sta::worst_slack -min]]"
+close $result
+
+write_db $build/7_3_eco.odb
