@@ -225,8 +225,8 @@ reset-sim-test:
 	grep '^RESET FOUR-STATE FAIL' $(RESET_SIM_DIR)/fault.log
 
 # OWN CHECKS ON THE FINAL LAYOUT
-own-checks: final check scan-sim slvt-share clock-layers reset-sim
-own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test reset-sim-test flow-result-test
+own-checks: final check scan-sim slvt-share clock-layers clock-report reset-sim
+own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test clock-report-test reset-sim-test flow-result-test
 
 ci: docs bench check-test early route flow-result final equiv own-checks-test
 

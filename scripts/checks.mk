@@ -11,7 +11,7 @@ CLOCK_DEF ?= $(FINAL_DEF)
 OWN_CHECK_RUN = openroad -exit -no_init -no_splash -threads 1
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 
-.PHONY: scan-sim scan-sim-test slvt-share slvt-share-test clock-layers clock-layers-test
+.PHONY: scan-sim scan-sim-test slvt-share slvt-share-test clock-layers clock-layers-test clock-report clock-report-test
 
 # SCAN SHIFT
 # scan_shift NETLIST,DIR traces the chains, builds the cell models from
@@ -58,3 +58,25 @@ clock-layers-test:
 	! DEF=tests/cases/bad_clock_layers.def $(OWN_CHECK_RUN) -log $(CHECKS_DIR)/clock_layers_test.log \
 	  scripts/check_clock_layers.tcl
 	grep -q 'trunk nets have wire off M6/M7 beyond pin access: clk_root' $(CHECKS_DIR)/clock_layers_test.log
+
+# CLOCK INSERTION, SKEW AND SLEW
+# One run a corner on the final layout in the main mode, with the wires
+# extracted; each fails on a clock slew over 60 ps at a register or macro
+# clock pin. The failing case drives 240 flops from one small buffer.
+CLOCK_REPORT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SLEW_LIMIT_PS=60 $(OWN_CHECK_RUN)
+
+clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	for corner in SS TT FF; do \
+	  DEF=$(CLOCK_DEF) SDC=flow/grazer.sdc MODE=func_aged CORNER=$$corner CLOCKS="core_clk reg_clk" \
+	    $(CLOCK_REPORT_RUN) -log $(CHECKS_DIR)/clocks_$$corner.log scripts/report_clocks.tcl > /dev/null \
+	    || status=1; \
+	  sed -n '/^corner /,$$p' $(CHECKS_DIR)/clocks_$$corner.log | grep -v '^\[' ; \
+	done; exit $${status:-0}
+
+clock-report-test:
+	@mkdir -p $(CHECKS_DIR)/clock-case
+	python3 tests/cases/clock_fanout.py $(CHECKS_DIR)/clock-case/case.def
+	! DEF=$(CHECKS_DIR)/clock-case/case.def SDC=tests/cases/clock_fanout.sdc MODE=func_aged CORNER=SS CLOCKS=core_clk \
+	  $(CLOCK_REPORT_RUN) -log $(CHECKS_DIR)/clock-case/report.log scripts/report_clocks.tcl > /dev/null
+	grep -q '^FAIL 240 sinks of core_clk have clock slew over 60 ps' $(CHECKS_DIR)/clock-case/report.log
