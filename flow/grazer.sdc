@@ -133,13 +133,11 @@ if {$shift} {
   set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
   # No hold check on the asynchronous reset pins, whose edges have no fixed phase.
   set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
-  # Reset assertion clears the synchronizers and forces ev_ready, res_valid
-  # and rp_ack low through their reset gates at once, while the neighbours are
-  # in reset too. The output budgets assume a clocked launch, so these port to
-  # port paths are not timed. Release only leaves the synchronizers on a clock
-  # edge, so it stays timed as a register path, and every register keeps the
-  # bound above.
-  set_false_path -from [get_ports {core_rst_n reg_rst_n}] -to [get_ports {ev_ready res_valid rp_ack}]
+  # Reset assertion reaches ev_ready, res_valid and rp_ack only through the
+  # synchronizers' asynchronous clear, which the timer does not follow, since
+  # the test-mode bypass ends at a constant in these modes. No port-to-port
+  # path from the reset pins is left to except (signoff exceptions, make
+  # early on layout 4).
 }
 
 # REGISTER PORT CROSSINGS
