@@ -91,6 +91,79 @@ proc clock_network {} {
   return $kinds
 }
 
+# DISTANT SINKS
+# The tree builder can hang a sink far from its leaf buffer: on layout 4 one
+# flop sat 38 um from the ten others of its leaf, and eight such flops had
+# 160 to 223 ps of clock slew at every corner over their M4 and M5 leaf wire
+# (signoff electrical, run full-4). The sinks of a buffer-driven leaf that lie
+# farther than far_um from the buffer move to a new buffer of their own at
+# their centre, driven from the leaf buffer's input net, so that the long
+# stretch is trunk wire on M6 and M7.
+set far_um 30
+proc item_centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc split_distant_sinks {far_um} {
+  set block [ord::get_db_block]
+  set far [expr {round($far_um * [$block getDbUnitsPerMicron])}]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set count 0
+  dict for {name kind} [clock_network] {
+    if {$kind ne "leaf"} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    lassign [item_centre [$driver getInst]] x0 y0
+    set distant {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [item_centre [$iterm getInst]] x y
+      if {abs($x - $x0) + abs($y - $y0) > $far} {
+        lappend distant $iterm
+      }
+    }
+    if {![llength $distant]} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $distant {
+      lassign [item_centre [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $master clkbuf_far_$count]
+    $buffer setLocation [expr {$sum_x / [llength $distant]}] [expr {$sum_y / [llength $distant]}]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clknet_far_$count]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $distant {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    puts "cts: [llength $distant] sinks of $name moved to clkbuf_far_$count"
+    incr count
+  }
+  return $count
+}
+split_distant_sinks $far_um
+global_connect
+
 # TRUNK AND LEAF LAYERS
 # Trunk nets are routed on M6 and M7 at double spacing. The kit's width table
 # for M6 and M7 has no width between 0.032 and 0.16 um, so a double-width
