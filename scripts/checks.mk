@@ -62,13 +62,15 @@ clock-layers-test:
 # CLOCK INSERTION, SKEW AND SLEW
 # One run a corner on the final layout in the main mode, with the wires
 # extracted; each fails on a clock slew over 60 ps at a register or macro
-# clock pin. The failing case drives 240 flops from one small buffer.
+# clock pin, and on a sink net without extracted wire. The failing case
+# drives 240 unrouted flops from one small buffer, and fails both ways.
 CLOCK_REPORT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SLEW_LIMIT_PS=60 $(OWN_CHECK_RUN)
 
 clock-report:
 	@mkdir -p $(CHECKS_DIR)
 	for corner in SS TT FF; do \
 	  DEF=$(CLOCK_DEF) SDC=flow/grazer.sdc MODE=func_aged CORNER=$$corner CLOCKS="core_clk reg_clk" \
+	    SPEF=$(CHECKS_DIR)/clocks_$$corner.spef \
 	    $(CLOCK_REPORT_RUN) -log $(CHECKS_DIR)/clocks_$$corner.log scripts/report_clocks.tcl > /dev/null \
 	    || status=1; \
 	  sed -n '/^corner /,$$p' $(CHECKS_DIR)/clocks_$$corner.log | grep -v '^\[' ; \
@@ -78,5 +80,7 @@ clock-report-test:
 	@mkdir -p $(CHECKS_DIR)/clock-case
 	python3 tests/cases/clock_fanout.py $(CHECKS_DIR)/clock-case/case.def
 	! DEF=$(CHECKS_DIR)/clock-case/case.def SDC=tests/cases/clock_fanout.sdc MODE=func_aged CORNER=SS CLOCKS=core_clk \
+	  SPEF=$(CHECKS_DIR)/clock-case/case.spef \
 	  $(CLOCK_REPORT_RUN) -log $(CHECKS_DIR)/clock-case/report.log scripts/report_clocks.tcl > /dev/null
 	grep -q '^FAIL 240 sinks of core_clk have clock slew over 60 ps' $(CHECKS_DIR)/clock-case/report.log
+	grep -q '^FAIL 1 clock nets have no extracted wire' $(CHECKS_DIR)/clock-case/report.log

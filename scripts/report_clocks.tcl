@@ -4,11 +4,11 @@
 # read from DEF, its wires are extracted with the kit's rules, and the
 # constraints of one mode are read with the tree built.
 #
-# Environment: DEF, SDC, MODE (a mode of the SDC), CORNER (SS, TT or FF),
-# CLOCKS (names), SLEW_LIMIT_PS, optional CELL_LEFS (more LEF files).
+# Environment: DEF, SDC, MODE (a mode of the SDC), CORNER (SS, TT or FF), SPEF
+# (a file for the extracted wires), CLOCKS (names), SLEW_LIMIT_PS.
 # A sink is a register or macro clock pin. The check fails where a clock has
-# no sink, where a sink has no arrival, and where a sink's slew is over the
-# limit.
+# no sink, where a sink has no arrival, where a sink's net has no extracted
+# wire, and where a sink's slew is over the limit.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 set clocks $::env(CLOCKS)
@@ -43,8 +43,16 @@ read_liberty $lib_dir/fakeram7_256x32.lib
 set ::SIGNOFF_MODE $::env(MODE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+# The extraction reaches the timer only through a SPEF file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete -force $::env(SPEF)
+write_spef $::env(SPEF)
+if {[file exists $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  fail "the extraction wrote no parasitics"
+}
 
 # SINKS
 # Register clock pins come from the timer, and the SRAM macros' clock pins
@@ -63,6 +71,8 @@ foreach inst [get_cells -quiet -filter "ref_name =~ fakeram*" *] {
 
 set by_clock {}
 set untimed 0
+set bare {}
+set seen_nets {}
 foreach sink $sinks {
   lassign $sink pin kind
   set pin_clocks [get_property $pin clocks]
@@ -76,6 +86,17 @@ foreach sink $sinks {
   if {$arrival eq "" || $early eq "" || $slew eq ""} {
     incr untimed
     continue
+  }
+  # Every sink's net must carry extracted wire, or the slews mean nothing.
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {![dict exists $seen_nets $net]} {
+    dict set seen_nets $net 1
+    sta::redirect_string_begin
+    report_net $net
+    set text [sta::redirect_string_end]
+    if {![regexp {Wire capacitance: ([0-9.]+)} $text -> wire_cap] || $wire_cap == 0.0} {
+      lappend bare $net
+    }
   }
   foreach clock $pin_clocks {
     dict lappend by_clock "[get_name $clock] $kind" [list [get_full_name $pin] $early $arrival $slew]
@@ -131,6 +152,9 @@ foreach clock $clocks {
 }
 
 # VERDICT
+if {[llength $bare]} {
+  fail "[llength $bare] clock nets have no extracted wire, such as [lrange $bare 0 2]"
+}
 if {$untimed} {
   fail "$untimed sinks have no clock or no arrival"
 }
