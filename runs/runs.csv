@@ -5,3 +5,6 @@ place-1,2026-12-23,4a52930,detailed placement,31.7,0,-18.4 (FF),,,14749,100980,i
 equiv-synth-1,2026-12-23,510ab17,equivalence,,,,,,,69228,synthesized netlist against the RTL with stages and hints; inconclusive after 2163 s (budget)
 layout-1,2026-12-23,4c665dc (RTL),signoff full-1,43.7,0,4.6 (FF),,1,16890,122402,first routed layout; macros at register depth; SIGNOFF FAIL; IR 6.6%/7.1%
 layout-2,2026-12-23,2113925,detailed route,4.2,0,6.1,,0,,,end of make route; extracted by the router; sign-off run full-2
+layout-3,2026-12-23,54adcd3,detailed route,7.6,0,7.65,,0,,,reset bypass RTL; crossings pass (signoff --only crossings); not taken to full sign-off
+layout-4,2026-12-23,714a162,signoff full-4,10.9,0,7.7 (FF),,0,16097,112085,SIGNOFF FAIL: 8 distant clock sinks (electrical; clocks); exceptions read from two SDC versions; stale drc row
+layout-6,2026-12-23,27a41f3,detailed route,1.34,0,9.35,,0,,109871,distant clock sinks split; sign-off run full-6
