@@ -623,8 +623,11 @@ the router writes such wire back at the least width. The project's own clock
 script builds the register tree, marks every trunk net and gives leaf nets M4
 and M5. Leaves on M2 and M3 reached several hundred ps of slew at global
 route, and sink clusters are kept under 30 um across so that no leaf has to
-route round a macro. Clock nets keep a transition of at most 60 ps at every
-corner.
+route round a macro. The tree builder still hangs a single sink far from its
+cluster now and then, so every sink more than 30 um from its leaf buffer
+moves to a buffer of its own beside it, driven from the leaf buffer's input
+net, and the long stretch becomes trunk wire. Clock nets keep a transition of
+at most 60 ps at every corner.
 
 The macro clock pins (25 fF each) hang on ``BUFx12f`` buffers beside the
 macros, tapped from the ungated register tree at the net nearest to the pin
