@@ -82,7 +82,7 @@ the M6 track is taken by another trunk over the jog's 0.96 um, and five trunk
 nets share the M6 tracks between y = 98.38 and 98.96 um, just above an M6
 strap of the grid, with the double spacing of the trunk rule.
 
-Attempts:
+Attempts (the last two after layout 4):
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,9 @@ Attempts:
    * - Detailed route with wires off the track grid and more tracks on the
        upper layers (``-spread_off_track``)
      - 35 (layout 4's global route)
+   * - Global route with M6 and M7 at half their capacity (layer adjustment
+       0.5 in place of 0.25), so that fewer signals take the trunk layers
+     - 36 (layout 6's tree; setup +5.5 ps, hold +2.2 ps at the end of routing)
 
 None reached zero, so the row stays in ``signoff/pending`` with the best
 figure, 25 nets with jogs up to 1.2 um (layout 2).
