@@ -7,4 +7,5 @@ layout-1,2026-12-23,4c665dc (RTL),signoff full-1,43.7,0,4.6 (FF),,1,16890,122402
 layout-2,2026-12-23,2113925,detailed route,4.2,0,6.1,,0,,,end of make route; extracted by the router; sign-off run full-2
 layout-3,2026-12-23,54adcd3,detailed route,7.6,0,7.65,,0,,,reset bypass RTL; crossings pass (signoff --only crossings); not taken to full sign-off
 layout-4,2026-12-23,714a162,signoff full-4,10.9,0,7.7 (FF),,0,16097,112085,SIGNOFF FAIL: 8 distant clock sinks (electrical; clocks); exceptions read from two SDC versions; stale drc row
-layout-6,2026-12-23,27a41f3,detailed route,1.34,0,9.35,,0,,109871,distant clock sinks split; sign-off run full-6
+layout-6,2026-12-23,27a41f3,detailed route,1.34,0,9.35,,0,,109871,distant clock sinks split; end of make route
+layout-6-signoff,2026-12-24,27a41f3,signoff full-6,9.6,0,9.3,,0,16070,109871,SIGNOFF PASS; 28 checks passed; clock skew 45.3 ps; IR 2.21%
