@@ -80,3 +80,9 @@ min = 541
 [[goal]]
 figure = "bench_max_wakeup_cycles"   # FIGURE wakeup_cycles, write-back to the waiter's lock check without contention
 max = 6
+
+# Outline frozen at RTL freeze: 58% starting utilization over the L gives a
+# 313.632 x 250.560 um bounding box (78,584 um2) with the north-east notch.
+[[goal]]
+figure = "die_area_um2"
+max = 78600
