@@ -6,7 +6,9 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets.
 Only faults that a case could show are kept. R1 to R9 come from that review,
 S1 and S2 from a second review of the fixed plan, and D1 from the
-testbench work. The fixes are written into the specification (``doc/plan.rst``).
+testbench work. C1 to C4 come from a review of the context read (row D1's
+fix) before its RTL, from the requirements, the plan, the interface
+document and the change. The fixes are written into the specification (``doc/plan.rst``).
 A finding stays open until the run or check that covers it passes.
 
 .. list-table::
@@ -142,10 +144,62 @@ A finding stays open until the run or check that covers it passes.
        seen at the ports. A mutant inverting one ``snd_wnd`` bit in a lane
        survives every run.
      - Medium
-     - None yet. A register-port window that reads a whole context, or
-       result fields for them, needs an interface change and its own review.
-     - Mutant survivor 24 of the mutants check
-     - open: found while writing the testbench
+     - The register port reads a whole context (doc/interface.rst, Context
+       read), reviewed in rows C1 to C4.
+     - Context read run, mutant survivor 24 of the mutants check
+     - open: until the context read run passes and catches the mutant
+   * - C1
+     - A context read turns urgent on a bank that lanes and write-backs
+       have kept busy for 16 cycles, and takes the slot while lanes 1 and 2
+       request it. Write-backs then hold the bank for two cycles, so lane 1
+       is granted three cycles late and lane 2 one cycle late. The draft's
+       bound of one lane read delayed by one cycle is false, and neither
+       bound can be seen at the ports.
+     - Medium
+     - The plan states the true bound: one bank slot per read, and waiting
+       event reads granted one free slot later. At the ports the workload
+       with back-to-back context reads must keep 541 events per 1,000
+       cycles. Crossbar assertions hold that a read goes ahead of a lane
+       only when urgent and is granted only while pending.
+     - Workload run with context reads, assertions ``a_ctx_ahead_urgent``
+       and ``a_ctx_grant_pending``
+     - open: until the workload run with reads passes
+   * - C2
+     - A read under traffic is pending when ``reg_rst_n`` pulses, and a
+       CTX_CONN write of another connection in the first ``reg_clk`` cycle
+       after it is ignored. Polling then shows done = 1, and the draft's
+       three-step procedure returns the first connection's context as the
+       second's. After a core reset, polling for done never ends, and a
+       core reset between two CTX_DATA reads mixes old words with zeros.
+     - Medium
+     - Four steps: write CTX_CONN, poll until busy is 0, accept only if
+       done is 1 and ``conn`` is the index written, and read CTX_CONN again
+       after the eight words to see that done and ``conn`` are unchanged.
+     - Context read run, with each reset alone during a read and a start in
+       the first cycle after each reset
+     - open: until the run passes
+   * - C3
+     - An INIT event on connection 5 is delivered, a core reset follows,
+       and a read of connection 5 after zeroing returns zeros. The draft's
+       rules require the INIT in the returned context, so a testbench
+       written from them fails a correct design.
+     - Low
+     - The rules count only events accepted since the last core reset, and
+       the core reset row of Where requests meet names CTX_CONN.
+     - Context read run, reset cases
+     - open: until the run passes
+   * - C4
+     - The draft bounds done at 40 cycles from the CTX_CONN write's
+       performance, which no port shows. Judged from ``rp_ack`` and a later
+       poll, a design whose urgency waits 24 cycles also passes.
+     - Low
+     - The bound is stated at the ports: a poll sampled 7 ``reg_clk``
+       cycles after the write's ``rp_ack`` and 312 ``core_clk`` cycles
+       after the core reset's release returns done = 1. The plan derives
+       the 38 cycles behind it. A directed case saturates one bank so that
+       the urgent path is taken.
+     - Context read run, saturated bank case
+     - open: until the run passes
    * - D2
      - Two mutants change nothing that a port can show within the
        specification. Without ``!rst_n`` in the ingress gate enable only
@@ -159,6 +213,13 @@ A finding stays open until the run or check that covers it passes.
      - open: kept as survivors
 
 Lesser remarks adopted:
+
+- The context read keeps its request, urgency count and returned context in
+  the read crossbar, beside the elbow registers, and selects the word there,
+  so that 32 bits rather than 256 run to the register unit.
+- A CTX_CONN write that meets the end of a read may be ignored or start a
+  new read, and ``conn`` tells the two apart. The context read costs about
+  1,800 cells.
 
 - The lock is released when the write reaches the SRAM, not when it is
   issued, and completion is granted round-robin.

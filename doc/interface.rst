@@ -263,8 +263,7 @@ context reads as all zeros after a core reset.
      - [255:252]
      - Out-of-order count, saturating at 15
 
-Contexts are not readable through the register port. The testbench sees them
-through the results and through its reference model.
+A context is read through the register port (see Context read).
 
 
 Results
@@ -465,6 +464,20 @@ ignored, and bits not listed read 0 and ignore writes.
      - STALLS_HI
      - RO
      - [15:0] the snapshot of STALLS bits [47:32]
+   * - 0x020
+     - CTX_CONN
+     - RW
+     - [10:0] ``conn``, the connection of the last context read started.
+       A write starts a context read of connection ``rp_wdata[10:0]``
+       unless a read is pending, in which case the whole write is ignored.
+       [16] busy, read only: a context read is pending. [17] done, read
+       only: CTX_DATA holds the context of ``conn``. All fields are 0 after
+       a core reset.
+   * - 0x028 + *n*
+     - CTX_DATA[*n*], *n* = 0 to 7
+     - RO
+     - Bits [32\ *n* + 31 : 32\ *n*] of the context read, while CTX_CONN.done
+       is 1. 0 while done is 0.
    * - 0x100 + *n*
      - OPCODE[*n*], *n* = 0 to 15
      - RW
@@ -485,6 +498,51 @@ Each counter has its own 16-bit snapshot. A read of a LO word returns bits
 [31:0] of the counter and stores bits [47:32] of the same value in that
 counter's snapshot. A read of the HI word returns the snapshot. A snapshot is
 0 after a core reset and is not changed by a clear.
+
+Context read
+------------
+
+A context is read in four steps, which stay correct across a reset of
+either domain:
+
+#. Write the connection index to CTX_CONN.
+#. Read CTX_CONN until busy is 0.
+#. If done is 0 or ``conn`` is not the index written, start again at step 1.
+#. Read CTX_DATA[0] to CTX_DATA[7] in any order, then read CTX_CONN again.
+   The data is good if done is still 1 and ``conn`` is unchanged.
+
+The eight words come from one read of both SRAMs of the connection's bank,
+so they never mix two updates. The data stays until the next context read
+is started or a core reset.
+
+The read returns the context as stored in the SRAMs at one point in time.
+It is never delayed by the connection's lock, so while events of the
+connection are in flight it returns the context before or after each of
+them, and the order of the read and those updates is free. Counting only
+events accepted since the last core reset, this gives at the ports:
+
+- Every event of the connection whose result was transferred before the
+  CTX_CONN write's ``rp_req`` was first sampled high is included.
+- No event accepted after the ``rp_ack`` of the CTX_CONN read that first
+  returned done = 1 is included.
+- The context equals the one left by some prefix of the connection's
+  accepted events, in acceptance order, and never a mix of two. With no
+  event of the connection accepted, it is all zeros.
+
+A read started during the zeroing after a core reset waits until zeroing
+has finished.
+
+A read is done soon enough that a CTX_CONN read whose ``rp_req`` is first
+sampled high at least 7 ``reg_clk`` cycles after the ``rp_ack`` of the
+CTX_CONN write, and at least 312 ``core_clk`` cycles after the release of
+``core_rst_n``, returns done = 1 for that write's read.
+
+A read takes one slot of its bank, in a cycle in which no lane wants that
+bank if one comes within 16 ``core_clk`` cycles, and otherwise ahead of the
+lanes' reads. Event reads waiting for that bank are then granted one free
+slot of the bank later. The event rate of the workload with back-to-back
+context reads stays at least 541 events per 1,000 cycles.
+
 
 Opcode table
 ------------
@@ -563,6 +621,11 @@ Latencies
    * - Register access
      - ``rp_ack`` rises at most 8 ``reg_clk`` cycles after ``rp_req`` is
        first sampled high.
+   * - Context read
+     - A CTX_CONN read whose ``rp_req`` is first sampled high at least 7
+       ``reg_clk`` cycles after the ``rp_ack`` of the CTX_CONN write, and at
+       least 312 ``core_clk`` cycles after the release of ``core_rst_n``,
+       returns done = 1.
    * - Progress
      - While the block holds an accepted event and ``res_ready`` is 1, a
        result is delivered at least once in every 1,000 ``core_clk`` cycles.
@@ -624,17 +687,31 @@ Where requests meet
      - STATUS is sampled in the cycle in which the access is performed. Its
        counts may be any value that the block passed through during the
        access.
+   * - Context read and updates of its connection
+     - The read returns the context left by a prefix of the connection's
+       events, never a mix of two updates. Which events the prefix holds
+       between the bounds in Context read is free.
+   * - CTX_CONN written while a context read is pending
+     - The write is ignored, and ``conn``, the pending read and the data it
+       returns are unchanged. A write that meets the end of a read may be
+       ignored or may start a new read, and ``conn`` tells the two apart.
+       The write's ``rp_ack`` rises as for any write.
+   * - Context read and event traffic
+     - A read takes one bank slot, and event reads waiting for that bank
+       are granted one free slot later. The workload with back-to-back
+       context reads keeps at least 541 events per 1,000 cycles.
    * - Register access and a reset
      - An access in flight when either reset is asserted is performed once or
        not at all, and ``rp_ack`` falls at once. If ``rp_req`` is still high
        when the reset ends, the access is performed as a new one. Register
        writes are idempotent, so a write performed twice leaves the same
        state, and a repeated clear clears the counters again at its second
-       performance.
+       performance. A CTX_CONN write performed twice reads the same
+       connection once or twice.
    * - Register write and a core reset
-     - A write of CTRL or an opcode row that is performed before or during a
-       core reset is lost, because the reset returns the register to its
-       reset value.
+     - A write of CTRL, an opcode row or CTX_CONN that is performed before
+       or during a core reset is lost, because the reset returns the
+       register to its reset value and abandons a pending context read.
    * - Event or result at the edge of a core reset
      - ``ev_ready`` and ``res_valid`` fall combinationally with the reset, so
        no transfer happens at an edge at which ``core_rst_n`` is low. Events
@@ -662,15 +739,16 @@ may be asserted and released in any order.
    * - ``core_rst_n`` alone
      - ``ev_ready``, ``res_valid`` and ``rp_ack`` fall at once and stay low.
        Events and results in the block are discarded. Counters, snapshots,
-       CTRL and the opcode rows return to their reset values, and every
-       context is zeroed. ``ev_ready`` rises after zeroing (see Latencies).
+       CTRL, the opcode rows and CTX_CONN return to their reset values, a
+       pending context read is abandoned, and every context is zeroed. ``ev_ready`` rises after zeroing (see Latencies).
        Register accesses resume once both sides of the handshake have left
        reset, two edges of each clock after the release, and they are served
        during zeroing.
    * - ``reg_rst_n`` alone
      - ``rp_ack`` falls at once and the register handshake returns to idle.
-       Events, results, counters, snapshots, CTRL and the opcode rows are not
-       affected.
+       Events, results, counters, snapshots, CTRL, the opcode rows and a
+       pending or finished context read are not affected. The read goes on
+       in the ``core_clk`` domain, and done rises as without the reset.
    * - Both
      - The effects of both. Each side of the register handshake stays in
        reset until the release of both pins has been synchronized into its

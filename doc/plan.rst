@@ -219,6 +219,52 @@ delayed and returns exactly five cycles after its grant. Because a lane has at
 most one grant per cycle, it receives at most one context per cycle, and two
 banks can never return to one lane in the same cycle.
 
+Context read for the register port
+----------------------------------
+
+A CTX_CONN write (doc/interface.rst, Context read) sets ``ctx_busy`` and
+the connection in the register unit and starts the request in the read
+crossbar, which keeps the request, its urgency count and the returned
+context beside the elbow registers. Once zeroing has finished, the
+crossbar grants the request in a cycle in which no lane requests that
+bank and the write slot is elsewhere. After 16 cycles without such a cycle
+the request turns urgent and goes ahead of the lanes' requests for that
+bank, never ahead of the write slot, so a write-back in the cycle in which
+the read would take the bank goes first and the read sees it.
+
+The granted read passes the elbow, the bank's input register, the macros
+and the bank's output register like a lane read, marked by a register flag
+in place of a lane. The crossbar selects the flagged bank's data into one
+256-bit register, and the register unit sets done on the cycle after.
+CTX_DATA reads select one word of that register in the crossbar, so only
+32 bits run to the register unit. Both macros of a bank are read in one
+cycle, and a write-back writes both in one cycle, so the eight words never
+mix two updates.
+
+The bounds follow from the pipeline. With the write performed in cycle
+*P*, the request stands from *P* + 1 and turns urgent at *P* + 17. From
+then on no lane read of that bank is granted, so only the events whose
+contexts were already read can write it back, at most 3 x LANES = 15.
+The grant *G* therefore comes by *P* + 32, and done is 1 from *G* + 6, by
+*P* + 38. At the ports, the write's ``rp_ack`` rises at least 8.9 ns after
+*P*, and a poll is performed at least 1.8 ns after its ``rp_req`` is
+sampled, so a poll sampled 7 ``reg_clk`` cycles after that ``rp_ack`` is
+performed at *P* + 43 or later. A read started during zeroing counts from
+the end of zeroing, which is at most 272 cycles after the reset's release.
+
+Each read takes one bank slot. Event reads that wait for the bank are
+granted one free slot of it later, which is one cycle when the bank is
+otherwise idle and at most 3 x LANES cycles when it is saturated with
+write-backs. Each read needs a register access, which takes at least five
+``reg_clk`` cycles (22 ``core_clk`` cycles), so reads take at most one slot
+in 22 of one bank.
+
+The request, the urgency count, the 256-bit register with its 8-to-1
+selection and the word selection cost about 1,800 cells. Assertions in the
+crossbar hold that a register read is granted only while pending and after
+zeroing, goes ahead of a lane only when urgent, never meets a lane grant or
+the write slot on its bank, and returns from one bank at a time.
+
 Write, release and commit
 -------------------------
 
@@ -470,38 +516,50 @@ Sizes and margins
 Outline
 -------
 
-The outline follows from 58% starting utilization over the L-shaped core,
-counting cells, taps and macros. The cell area is the plan's estimate and is
-replaced by the first synthesis, after which the outline is frozen.
+The outline was derived once, from the synthesis at RTL freeze (commit
+54adcd3), at 58% starting utilization over the L-shaped core, counting
+cells, taps and macros. It is frozen: ``flow/floorplan.tcl`` takes the
+figures below and no longer recomputes them from each netlist, and the
+floorplan check (``scripts/check_floorplan.tcl``) holds the die to them and
+reports each netlist's starting utilization over the frozen L.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Quantity
-     - Value (estimate)
-   * - Standard-cell area, LANES = 4
-     - 11,000 um\ :sup:`2`
+     - Value
+   * - Standard-cell area at freeze
+     - 11,134 um\ :sup:`2`
    * - Macro area
-     - 18 x 16.72 x 84 + 2 x 8.36 x 42 = 25,982 um\ :sup:`2`
+     - 18 x 16.72 x 84 + 2 x 8.36 x 42 = 25,983 um\ :sup:`2`
+   * - Taps and end caps
+     - one 0.108 um cell per 15 um of row, 0.72% of the rows
    * - L area at 58%
-     - (11,000 + 25,982) / 0.58 = about 63,800 um\ :sup:`2`
+     - (11,134 + 25,983 x 0.9928) / (0.58 - 0.0072) = 64,472 um\ :sup:`2`
    * - Bounding box
-     - 63,800 / (1 - 0.40 x 0.45) = 77,800 um\ :sup:`2`, about 312 x 250 um
-       at 1.25:1
+     - 64,472 / (1 - 0.40 x 0.45) = 78,625 um\ :sup:`2` at 1.25:1. The
+       height is rounded to 2.16 um steps (eight rows and the M4 pitch of
+       the SRAM pins) and the width to 0.432 um: 313.632 x 250.560 um,
+       78,584 um\ :sup:`2`
    * - Notch (north-east)
-     - 40% of the width by 45% of the height, about 125 x 112 um
-   * - West leg
-     - About 187 um wide, full height
-   * - Cell density outside the macros
-     - 11,000 / (63,800 - 25,982) = 29%
+     - from (188.190, 137.700) to the die corner, 125.442 x 112.860 um, on
+       the site and row grid
+   * - L area
+     - 64,426 um\ :sup:`2`
+   * - Starting utilization at freeze
+     - (11,134 + 312 + 25,983) / 64,426 = 58.09%
+
+The specification's goal holds the die at 78,600 um\ :sup:`2` at most. Each
+later RTL change is placed in this outline. The floorplan check fails above
+60% starting utilization, two points over the freeze, because the placement
+and routing margins below were judged at 58%. Beyond that the outline would
+have to be derived again, within the specification's goal.
 
 The south macro row is the tightest fit. Its groups are the payload pair
 (43.4 um), the pointer column (8.4 um) and five context pairs (5 x 43.4 um),
 269 um in all. With halos and the pointer column's channel the row takes
-about 277 um and leaves about 35 um of the 312 um. The box shrinks with the
-cell area, and the 15 um limit of the floorplan script is reached at about
-6,500 um\ :sup:`2` of cells (a 292 um box).
+about 277 um and leaves about 35 um of the 313.6 um.
 
 
 Floorplan
@@ -683,15 +741,17 @@ reset.
      - Effect when asserted alone
    * - ``core_rst_n``
      - Every event in the block, every lock, parked event and pending result,
-       the counters, the snapshots, CTRL and the opcode rows return to reset.
+       the counters, the snapshots, CTRL, the opcode rows and CTX_CONN
+       return to reset, and a pending context read is abandoned.
        ``ev_ready`` and ``res_valid`` fall at once. Both sides of the
        register handshake are reset, so ``rp_ack`` falls at once as well.
        After the release every context is zeroed, and ``ev_ready`` rises only
        when zeroing has finished.
    * - ``reg_rst_n``
      - Both sides of the register handshake return to idle and ``rp_ack``
-       falls at once. Traffic, counters, snapshots, CTRL and the opcode rows
-       are not affected.
+       falls at once. Traffic, counters, snapshots, CTRL, the opcode rows and
+       a context read are not affected. A pending read goes on in the
+       ``core_clk`` domain and sets done as without the reset.
 
 The minimum length of each reset is 8 ns (two ``reg_clk`` periods), for either
 reset alone or both together, at any phase of either clock. The reasons are:
