@@ -291,6 +291,7 @@ module grazer
   logic [ROW_W-1:0]     bank_rd_row [BANKS];
   logic [LANE_W-1:0]    bank_rd_lane [BANKS];
   logic [TAG_W-1:0]     bank_rd_tag [BANKS];
+  logic [BANKS-1:0]     bank_rd_register;
 
   logic [BANKS-1:0]     bank_wr_valid;
   logic [ROW_W-1:0]     bank_wr_row;
@@ -300,33 +301,48 @@ module grazer
   logic [LANE_W-1:0]    bank_out_lane [BANKS];
   logic [TAG_W-1:0]     bank_out_tag [BANKS];
   context_t             bank_out_data [BANKS];
+  logic [BANKS-1:0]     bank_out_register;
+
+  logic                 ctx_start;
+  logic [CONN_W-1:0]    ctx_conn;
+  logic [2:0]           ctx_select;
+  logic                 ctx_return;
+  logic [31:0]          ctx_word;
 
   logic                 commit_valid;
   result_t              commit_result;
   logic [3:0]           egress_free;
 
   grz_xbar_rd u_xbar_rd (
-    .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
-    .scan_en          (scan_en),
-    .rd_req           (rd_req),
-    .rd_bank          (rd_bank),
-    .rd_row           (rd_row),
-    .rd_tag           (rd_tag),
-    .rd_grant         (rd_grant),
-    .write_slot_valid (write_slot_valid),
-    .write_slot_bank  (write_slot_bank),
-    .bank_rd_valid    (bank_rd_valid),
-    .bank_rd_row      (bank_rd_row),
-    .bank_rd_lane     (bank_rd_lane),
-    .bank_rd_tag      (bank_rd_tag),
-    .bank_out_valid   (bank_out_valid),
-    .bank_out_lane    (bank_out_lane),
-    .bank_out_tag     (bank_out_tag),
-    .bank_out_data    (bank_out_data),
-    .ctx_valid        (ctx_valid),
-    .ctx_tag          (ctx_tag),
-    .ctx_data         (ctx_data)
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
+    .rd_req            (rd_req),
+    .rd_bank           (rd_bank),
+    .rd_row            (rd_row),
+    .rd_tag            (rd_tag),
+    .rd_grant          (rd_grant),
+    .write_slot_valid  (write_slot_valid),
+    .write_slot_bank   (write_slot_bank),
+    .zeroed            (zeroed),
+    .ctx_start         (ctx_start),
+    .ctx_conn          (ctx_conn),
+    .ctx_select        (ctx_select),
+    .ctx_return        (ctx_return),
+    .ctx_word          (ctx_word),
+    .bank_rd_valid     (bank_rd_valid),
+    .bank_rd_row       (bank_rd_row),
+    .bank_rd_lane      (bank_rd_lane),
+    .bank_rd_tag       (bank_rd_tag),
+    .bank_rd_register  (bank_rd_register),
+    .bank_out_valid    (bank_out_valid),
+    .bank_out_lane     (bank_out_lane),
+    .bank_out_tag      (bank_out_tag),
+    .bank_out_data     (bank_out_data),
+    .bank_out_register (bank_out_register),
+    .ctx_valid         (ctx_valid),
+    .ctx_tag           (ctx_tag),
+    .ctx_data          (ctx_data)
   );
 
   grz_xbar_wr u_xbar_wr (
@@ -354,21 +370,23 @@ module grazer
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     grz_bank u_bank (
-      .clk       (core_clk),
-      .rst_n     (core_rst_sync_n),
-      .scan_en   (scan_en),
-      .rd_valid  (bank_rd_valid[b]),
-      .rd_row    (bank_rd_row[b]),
-      .rd_lane   (bank_rd_lane[b]),
-      .rd_tag    (bank_rd_tag[b]),
-      .wr_valid  (bank_wr_valid[b]),
-      .wr_row    (bank_wr_row),
-      .wr_data   (bank_wr_data),
-      .out_valid (bank_out_valid[b]),
-      .out_lane  (bank_out_lane[b]),
-      .out_tag   (bank_out_tag[b]),
-      .out_data  (bank_out_data[b]),
-      .zeroed    (bank_zeroed[b])
+      .clk          (core_clk),
+      .rst_n        (core_rst_sync_n),
+      .scan_en      (scan_en),
+      .rd_valid     (bank_rd_valid[b]),
+      .rd_row       (bank_rd_row[b]),
+      .rd_lane      (bank_rd_lane[b]),
+      .rd_tag       (bank_rd_tag[b]),
+      .rd_register  (bank_rd_register[b]),
+      .wr_valid     (bank_wr_valid[b]),
+      .wr_row       (bank_wr_row),
+      .wr_data      (bank_wr_data),
+      .out_valid    (bank_out_valid[b]),
+      .out_lane     (bank_out_lane[b]),
+      .out_tag      (bank_out_tag[b]),
+      .out_data     (bank_out_data[b]),
+      .out_register (bank_out_register[b]),
+      .zeroed       (bank_zeroed[b])
     );
   end
 
@@ -411,7 +429,12 @@ module grazer
     .count_accepted  (count_accepted),
     .count_delivered (count_delivered),
     .count_park      (count_park),
-    .count_stall     (count_stall)
+    .count_stall     (count_stall),
+    .ctx_start       (ctx_start),
+    .ctx_conn        (ctx_conn),
+    .ctx_select      (ctx_select),
+    .ctx_return      (ctx_return),
+    .ctx_word        (ctx_word)
   );
 
   // SCAN

@@ -11,6 +11,7 @@ module grz_bank
   input  logic [ROW_W-1:0]  rd_row,
   input  logic [LANE_W-1:0] rd_lane,
   input  logic [TAG_W-1:0]  rd_tag,
+  input  logic              rd_register,
 
   // WRITE REQUEST
   input  logic              wr_valid,
@@ -22,6 +23,7 @@ module grz_bank
   output logic [LANE_W-1:0] out_lane,
   output logic [TAG_W-1:0]  out_tag,
   output context_t          out_data,
+  output logic              out_register,
 
   output logic              zeroed
 );
@@ -46,6 +48,7 @@ module grz_bank
   context_t          sram_wdata;
   logic [LANE_W-1:0] access_lane;
   logic [TAG_W-1:0]  access_tag;
+  logic              access_register;
   logic              clk_wdata;
 
   always_ff @(posedge clk) begin
@@ -62,6 +65,7 @@ module grz_bank
     sram_addr <= !zeroed ? zero_row : (wr_valid ? wr_row : rd_row);
     access_lane <= rd_lane;
     access_tag <= rd_tag;
+    access_register <= rd_register;
   end
 
   // The write data register is reset to zero and stays closed during zeroing,
@@ -104,23 +108,28 @@ module grz_bank
   );
 
   // READ IN FLIGHT
+  // A read for the register port returns on out_register instead of out_valid.
   logic              read_pending;
   logic [LANE_W-1:0] read_lane;
   logic [TAG_W-1:0]  read_tag;
+  logic              read_register;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       out_valid <= 1'b0;
+      out_register <= 1'b0;
     end else begin
       read_pending <= sram_ce && !sram_we;
-      out_valid <= read_pending;
+      out_valid <= read_pending && !read_register;
+      out_register <= read_pending && read_register;
     end
   end
 
   always_ff @(posedge clk) begin
     read_lane <= access_lane;
     read_tag <= access_tag;
+    read_register <= access_register;
     out_lane <= read_lane;
     out_tag <= read_tag;
   end

@@ -28,7 +28,14 @@ module grz_regs
   input  logic        count_accepted,
   input  logic        count_delivered,
   input  logic        count_park,
-  input  logic        count_stall
+  input  logic        count_stall,
+
+  // CONTEXT READ
+  output logic              ctx_start,
+  output logic [CONN_W-1:0] ctx_conn,
+  output logic [2:0]        ctx_select,
+  input  logic              ctx_return,
+  input  logic [31:0]       ctx_word
 );
 
   localparam int COUNTERS = 4;
@@ -40,6 +47,8 @@ module grz_regs
   localparam logic [11:0] ADDR_STATUS = 12'h002;
   localparam logic [8:0]  PAGE_COUNTERS = 9'h002;      // 0x010 to 0x017
   localparam logic [7:0]  PAGE_OPCODES = 8'h10;        // 0x100 to 0x10F
+  localparam logic [11:0] ADDR_CTX_CONN = 12'h020;
+  localparam logic [8:0]  PAGE_CTX_DATA = 9'h005;      // 0x028 to 0x02F
 
   // REQUEST SIDE (reg_clk)
   logic        request_toggle;
@@ -52,7 +61,7 @@ module grz_regs
   logic        start;
   logic        held_we;
   logic [11:0] held_addr;
-  logic [17:0] held_wdata;                       // write data bits [19:4] and [1:0]
+  logic [19:0] held_wdata;
   logic [31:0] answer_rdata;
   logic        request_clk;
   logic        rdata_clk;
@@ -107,7 +116,7 @@ module grz_regs
     end else begin
       held_we <= rp_we;
       held_addr <= rp_addr;
-      held_wdata <= {rp_wdata[19:4], rp_wdata[1:0]};
+      held_wdata <= rp_wdata[19:0];
     end
   end
 
@@ -135,7 +144,7 @@ module grz_regs
   logic        access_valid;
   logic        access_we;
   logic [11:0] access_addr;
-  logic [17:0] access_wdata;
+  logic [19:0] access_wdata;
   logic        access_write;
   logic        access_read;
   logic        capture_clk;
@@ -220,7 +229,7 @@ module grz_regs
       if (!rst_n) begin
         opcode_rows[n] <= reset_row(n);
       end else if (access_addr[3:0] == 4'(n)) begin
-        opcode_rows[n] <= row_t'(access_wdata);
+        opcode_rows[n] <= row_t'({access_wdata[19:4], access_wdata[1:0]});
       end
     end
   end
@@ -282,17 +291,58 @@ module grz_regs
     end
   end
 
+  // CONTEXT READ
+  // The read crossbar requests the bank and holds the context. A start while
+  // a read is pending is ignored, and only the core reset ends a read, so it
+  // runs on through a reg_clk reset.
+  logic ctx_busy;
+  logic ctx_done;
+  logic ctx_conn_clk;
+
+  assign ctx_start = access_write & (access_addr == ADDR_CTX_CONN) & !ctx_busy;
+  assign ctx_select = access_addr[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_busy <= 1'b0;
+      ctx_done <= 1'b0;
+    end else if (ctx_start) begin
+      ctx_busy <= 1'b1;
+      ctx_done <= 1'b0;
+    end else if (ctx_return) begin
+      ctx_busy <= 1'b0;
+      ctx_done <= 1'b1;
+    end
+  end
+
+  grz_clock_gate u_gate_ctx_conn (
+    .clk         (clk),
+    .enable      (ctx_start | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_conn_clk)
+  );
+
+  always_ff @(posedge ctx_conn_clk) begin
+    if (!rst_n) begin
+      ctx_conn <= '0;
+    end else begin
+      ctx_conn <= access_wdata[CONN_W-1:0];
+    end
+  end
+
   // READ DATA
   logic        idle;
   logic [31:0] status;
   logic [31:0] read_value;
   row_t        read_row;
   logic [1:0]  read_counter;
+  logic [31:0] read_ctx_word;
 
   assign idle = (locks_held == '0) & egress_empty;
   assign status = {6'b0, events_parked, 1'b0, locks_held, 6'b0, idle, zeroed};
   assign read_row = opcode_rows[access_addr[3:0]];
   assign read_counter = access_addr[2:1];
+  assign read_ctx_word = ctx_done ? ctx_word : '0;
 
   always_comb begin
     read_value = '0;
@@ -302,6 +352,10 @@ module grz_regs
       read_value = {16'b0, snapshot[read_counter]};
     end else if (access_addr[11:3] == PAGE_COUNTERS) begin
       read_value = counter[read_counter][31:0];
+    end else if (access_addr[11:3] == PAGE_CTX_DATA) begin
+      read_value = read_ctx_word;
+    end else if (access_addr == ADDR_CTX_CONN) begin
+      read_value = {14'b0, ctx_done, ctx_busy, 5'b0, ctx_conn};
     end else if (access_addr == ADDR_ID) begin
       read_value = ID_VALUE;
     end else if (access_addr == ADDR_CTRL) begin
@@ -340,5 +394,8 @@ module grz_regs
         else $error("register request while an access is in progress");
     end
   end
+
+  a_ctx_return_pending: assert property (@(posedge clk) disable iff (!rst_n)
+    !ctx_return || ctx_busy);
 
 endmodule
