@@ -37,28 +37,16 @@ if {[llength $macros] != 20} {
 }
 
 # OUTLINE
-# The starting utilization counts cells, taps and macros over the L. Taps and
-# end caps take about one 0.108 um cell for every 15 um of row, and the rows
-# cover the L less the macros.
-set utilization 0.58
-set tap_share [expr {0.108 / 15.0}]
-set notch_width_share 0.40
-set notch_height_share 0.45
-set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set l_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-set box_area [expr {$l_area / $l_share}]
-
-# Heights step by 2.16 um (eight rows, and the M4 pitch of the SRAM pins) so
-# that a macro flush with the north edge keeps its pins on track. The width
-# then keeps the area, and the aspect ratio stays within a step of 1.25.
+# Frozen at RTL freeze (doc/plan.rst, Outline): 58% starting utilization of
+# the freeze synthesis over the L. Later netlists keep it, and the floorplan
+# check reports their starting utilization against it.
+set die_width 313.632
+set die_height 250.560
+set notch_x 188.190
+set notch_y 137.700
 set row_height 0.27
 set site_width 0.054
 set height_step 2.16
-set width_step 0.432
-set die_height [expr {round(sqrt($box_area / 1.25) / $height_step) * $height_step}]
-set die_width [expr {round($box_area / $die_height / $width_step) * $width_step}]
-set notch_x [expr {round((1.0 - $notch_width_share) * $die_width / $site_width) * $site_width}]
-set notch_y [expr {round((1.0 - $notch_height_share) * $die_height / $row_height) * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.3f x %.3f um, notch from (%.3f, %.3f)" \
   $cell_area $macro_area $die_width $die_height $notch_x $notch_y]
 

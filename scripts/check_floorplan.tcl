@@ -1,8 +1,10 @@
 # Targets of the Grazer-CUE requirements (Floorplan and Targets sections) and
 # of the plan (Floorplan, Clocks, resets and test). They are typed in here and
 # not read from the flow's settings, so that the check stands apart from them.
-set start_utilization 58.0
-set utilization_tolerance 0.5
+set outline {313.632 250.560}
+set notch_corner {188.190 137.700}
+set freeze_utilization 58.09
+set utilization_ceiling 60.0
 set aspect 1.25
 set aspect_tolerance 0.01
 set notch_width_share 0.40
@@ -52,7 +54,9 @@ set block [load $placed_def]
 set die [$block getDieArea]
 set width [microns $block [$die dx]]
 set height [microns $block [$die dy]]
-if {abs($width / $height - $aspect) > $aspect_tolerance} {
+if {abs($width - [lindex $outline 0]) > 0.001 || abs($height - [lindex $outline 1]) > 0.001} {
+  fail [format "outline %.3f x %.3f um, not the frozen %.3f x %.3f um" $width $height {*}$outline]
+} elseif {abs($width / $height - $aspect) > $aspect_tolerance} {
   fail [format "outline %.3f x %.3f um is %.3f:1, not %.2f:1" $width $height [expr {$width / $height}] $aspect]
 } else {
   pass [format "outline %.3f x %.3f um, %.3f:1" $width $height [expr {$width / $height}]]
@@ -344,12 +348,13 @@ foreach inst [$start getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [microns $start [$master getWidth]] * [microns $start [$master getHeight]]}]
 }
-set l_area [expr {$width * $height * (1.0 - $notch_width_share * $notch_height_share)}]
+set l_area [expr {$width * $height - ($width - [lindex $notch_corner 0]) * ($height - [lindex $notch_corner 1])}]
 set utilization [expr {100.0 * $area / $l_area}]
-if {abs($utilization - $start_utilization) > $utilization_tolerance} {
-  fail [format "starting utilization over the L is %.2f%%, not %.1f%%" $utilization $start_utilization]
+if {$utilization > $utilization_ceiling} {
+  fail [format "starting utilization over the frozen L is %.2f%%, above %.1f%% (%.2f%% at freeze)" \
+    $utilization $utilization_ceiling $freeze_utilization]
 } else {
-  pass [format "starting utilization over the L is %.2f%%" $utilization]
+  pass [format "starting utilization over the frozen L is %.2f%% (%.2f%% at freeze)" $utilization $freeze_utilization]
 }
 
 if {$failures} {
