@@ -11,7 +11,7 @@ CLOCK_DEF ?= $(FINAL_DEF)
 OWN_CHECK_RUN = openroad -exit -no_init -no_splash -threads 1
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 
-.PHONY: scan-sim scan-sim-test slvt-share slvt-share-test clock-layers clock-layers-test clock-spacing clock-spacing-test clock-report clock-report-test
+.PHONY: scan-sim scan-sim-test slvt-share slvt-share-test clock-layers clock-layers-test clock-spacing clock-spacing-test clock-report clock-report-test worst-paths worst-paths-test clock-levels
 
 # SCAN SHIFT
 # scan_shift NETLIST,DIR traces the chains, builds the cell models from
@@ -103,3 +103,55 @@ clock-report-test:
 	  $(CLOCK_REPORT_RUN) -log $(CHECKS_DIR)/clock-case/report.log scripts/report_clocks.tcl > /dev/null
 	grep -q '^FAIL 240 sinks of core_clk have clock slew over 60 ps' $(CHECKS_DIR)/clock-case/report.log
 	grep -q '^FAIL 1 clock nets have no extracted wire' $(CHECKS_DIR)/clock-case/report.log
+
+# WORST PATHS AND CLOCK LEVELS
+# The worst setup paths at SS in func_aged and the worst hold paths at FF in
+# every mode, one session each, on the final layout with a sign-off run's
+# parasitics, and each session's worst slack against that run's. The clock
+# levels split the core_clk insertion at SS by level of the tree.
+SIGNOFF_RUN ?= build/signoff/grazer
+SPEF_DIR ?= $(SIGNOFF_RUN)/parasitics
+PATHS_DIR ?= $(BUILD_DIR)/paths
+PATHS_COUNT ?= 10
+HOLD_MODES ?= func_aged func_fresh shift_aged shift_fresh
+worst-paths worst-paths-test clock-levels: THREADS = 4
+
+# worst_paths CHECK,MODE,CORNER,RUN,SPEF_DIR,DIR: one session and its log.
+worst_paths = ODB=$(BUILD_DIR)/8_final.odb SIGNOFF_RUN=$(4) SPEF=$(5)/$(3).spef SDC=flow/grazer.sdc \
+  CHECK=$(1) MODE=$(2) CORNER=$(3) COUNT=$(PATHS_COUNT) OUT=$(6) \
+  $(call layout_run,scripts/report_worst_paths.tcl,$(6)/$(1)_$(2)_$(3).log) > /dev/null
+
+# A session counts only when its log ends with the table and the comparison.
+worst-paths:
+	@mkdir -p $(PATHS_DIR)
+	status=0; \
+	for session in setup,func_aged,SS $(foreach mode,$(HOLD_MODES),hold,$(mode),FF); do \
+	  set -- $$(echo $$session | tr , ' '); check=$$1; mode=$$2; corner=$$3; \
+	  log=$(PATHS_DIR)/$${check}_$${mode}_$${corner}.log; rm -f $$log; \
+	  $(call worst_paths,$${check},$${mode},$${corner},$(SIGNOFF_RUN),$(SPEF_DIR),$(PATHS_DIR)) || status=1; \
+	  sed -n '/^WORST /,$$p' $$log | grep -v '^\['; \
+	  grep -h '^FAIL' $$log; \
+	  grep -q '^WORST PATHS DONE' $$log || status=1; \
+	done; exit $$status
+
+clock-levels:
+	@mkdir -p $(PATHS_DIR)
+	ODB=$(BUILD_DIR)/8_final.odb SIGNOFF_RUN=$(SIGNOFF_RUN) SPEF=$(SPEF_DIR)/SS.spef SDC=flow/grazer.sdc \
+	  MODE=func_aged CORNER=SS CLOCK=core_clk \
+	  $(call layout_run,scripts/report_clock_levels.tcl,$(PATHS_DIR)/clock_levels_SS.log) > /dev/null; \
+	  status=$$?; sed -n '/^CLOCK LEVELS/,$$p' $(PATHS_DIR)/clock_levels_SS.log | grep -v '^\['; \
+	  grep -h '^FAIL' $(PATHS_DIR)/clock_levels_SS.log; exit $$status
+
+# One run folder lacks its parasitics, the other has a cut-off report.json,
+# and the clock levels are asked for a clock without a port.
+worst-paths-test:
+	@mkdir -p $(PATHS_DIR)/no-spef $(PATHS_DIR)/cut-report
+	! $(call worst_paths,setup,func_aged,SS,$(SIGNOFF_RUN),$(PATHS_DIR)/no-spef,$(PATHS_DIR)/no-spef)
+	grep -q '^FAIL missing file .*no-spef/SS.spef' $(PATHS_DIR)/no-spef/setup_func_aged_SS.log
+	head -c 2000 $(SIGNOFF_RUN)/report.json > $(PATHS_DIR)/cut-report/report.json
+	! $(call worst_paths,setup,func_aged,SS,$(PATHS_DIR)/cut-report,$(SPEF_DIR),$(PATHS_DIR)/cut-report)
+	grep -q '^FAIL cannot parse .*cut-report/report.json' $(PATHS_DIR)/cut-report/setup_func_aged_SS.log
+	! ODB=$(BUILD_DIR)/8_final.odb SIGNOFF_RUN=$(SIGNOFF_RUN) SPEF=$(SPEF_DIR)/SS.spef SDC=flow/grazer.sdc \
+	  MODE=func_aged CORNER=SS CLOCK=no_clock \
+	  $(call layout_run,scripts/report_clock_levels.tcl,$(PATHS_DIR)/cut-report/clock_levels.log) > /dev/null
+	grep -q '^FAIL no net on the port no_clock' $(PATHS_DIR)/cut-report/clock_levels.log
