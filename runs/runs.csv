@@ -12,3 +12,4 @@ layout-6-signoff,2026-12-24,27a41f3,signoff full-6,9.6,0,9.3,,0,16070,109871,SIG
 layout-7,2026-12-24,8b8e1f9,trunk repair,1.15,0,9.31,,0,,109851,trunks routed first; 0 trunk jogs; 15 trunk spacing places (make clock-spacing); full-7 stopped unfinished
 layout-8,2026-12-24,599ddd0,trunk repair,2.09,0,9.25,,0,,109924,trunks held with keep-outs through route and repair; 0 jogs; 0 spacing places
 layout-8-signoff,2026-12-24,599ddd0,signoff full-8,9.6,0,9.1,,0,16074,109924,SIGNOFF PASS; 28 checks passed; clock skew 43.9 ps; IR 2.21%
+paths-8,2026-12-24,330c672,timing of layout 8 (worst paths),10.52,,9.10,,,,,sign-off run full-8 parasitics; sign-off 9.57 setup and 9.10 hold; 13.8 ps setup lost per 100 ps of insertion; mean core_clk insertion 438.4 ps at SS
