@@ -172,7 +172,13 @@ credit for the stretch it shares with the capture clock.
 Every one of the ten paths also carries one or two buffers of the hold
 repair (``hold*``) near its endpoint. From the path report's arrivals they
 take about 18 to 47 ps at SS (35 ps on path 1, ``hold58068`` and
-``hold58069``), which is more than any path's slack.
+``hold58069``), which is more than any path's slack. A scratch probe in
+the build folder timed hold at FF in ``func_aged`` into the same ten
+endpoints. They keep 33.9 to 43.7 ps of hold slack with the buffers in
+place, on short register paths from the ``u_egress`` entries and the
+``u_xbar_rd`` data registers. Whether some of these buffers could go was
+not tried, and hold into them at SS and TT and in the other modes was not
+probed.
 
 Worst hold paths, FF
 --------------------
@@ -390,5 +396,10 @@ Not checked or not run
   delay. No tree was built with a larger fanout, and its slew at 60 ps and
   the trunk rule on M6 and M7 are untested.
 - TT, and setup in the other modes, were not listed.
-- The same script in OpenROAD on sign-off's database, as a cross-check of
-  the 0.96 ps, is recorded below if it finished.
+- As a cross-check of the 0.96 ps, the same session ran in OpenROAD on
+  sign-off's own database (``layout/final.odb`` of full-8). Its path report
+  gives 9.569 ps on the same path, sign-off's figure, so the difference
+  lies in the layout tool's timer and not in what the session loads. The
+  script itself failed there, as it should: OpenROAD writes a warning
+  (STA-1010) into the JSON file, which then does not parse. The script is
+  meant for the layout tool alone.
