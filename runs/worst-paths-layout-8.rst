@@ -294,10 +294,10 @@ from the two port paths, which gain 0.02 ps in ``shift_aged``.
 Hold insertion is the early launch and the late capture arrival, both
 without derates. At the common point of path 1 the timer's early and late
 arrivals differ by about 8 ps even without derates (its early and late
-slews differ), and the CRPR credit returns that as well. Eight of the ten are scan hops from a flop's output to the
-scan input of its neighbour on the same branch, with no cell between them.
-They lose only 3 to 6 ps to the derates, since their clock paths part 21 to
-43 ps above the registers. In ``func_fresh`` the scan hops lose 1.4 to 4.1 ps
+slews differ), and the CRPR credit returns that as well. Eight of the ten
+are scan hops from a flop's output to the scan input of its neighbour on
+the same branch, with no cell between them. They lose only 3 to 6 ps to
+the derates, since their clock paths part 21 to 43 ps above the registers. In ``func_fresh`` the scan hops lose 1.4 to 4.1 ps
 (10.00 ps per 100 ps of insertion against 13.62 aged). Path 1 loses 0.94 ps
 more aged than fresh, which is the whole difference between the aged and
 fresh worst hold slack.
@@ -365,7 +365,7 @@ The late clock derate (1.092 on cells aged, 1.05 on wires) and the early
 one (0.95) make each ps of insertion below the common point cost about
 0.14 ps of setup on cells and 0.10 ps on wires. Over the ten setup paths
 above, the loss is 13.83 ps per 100 ps of insertion taken off launch and
-capture alike. For the hold hops at FF it is 13.62 ps aged and 10.00 ps
+capture alike. For the ten hold paths at FF it is 13.62 ps aged and 10.00 ps
 fresh.
 
 The worst paths part at the third or fourth tree cell, so only the stages
@@ -377,9 +377,10 @@ At 13.83 ps per 100 ps that gives back 14 to 18 ps of setup on each of the
 ten paths, and the mean insertion would drop to about 310 to 340 ps. This
 is an estimate, not a trial layout. The port paths gain the same, since
 the stages removed lie below their common point too, and the 18 ps that
-they lose on the shared stretch stays. For the hold hops at FF a shallower
+they lose on the shared stretch stays. For the scan hops at FF a shallower
 tree changes little, since their clock paths part at most 43 ps above the
-registers.
+registers. The two ``ev_data`` hold paths part 174 to 181 ps above theirs
+and would gain about as much as the setup paths.
 
 Not checked or not run
 ----------------------
@@ -387,8 +388,9 @@ Not checked or not run
 - Sign-off enables recovery and removal checks and gated-clock checks by
   its own timer's commands, which the layout tool lacks. Recovery and
   removal checks appear in the layout tool's reports anyway. Gated-clock
-  checks were not enabled; the tree holds only buffers and ``ICGx1``
-  cells, whose checks come from Liberty.
+  checks were not enabled. The tree holds only buffers and ``ICGx1``
+  cells, whose checks come from Liberty, so we expect none to be missing,
+  but this was not run.
 - The path report gives times to four digits. Slacks and clock arrivals
   are therefore read from the timer itself and checked against the report
   (within 0.1 ps), and the session fails where they differ.
