@@ -79,6 +79,12 @@ pipeline_two_waiters as pipeline with a waiter queue of 2                       
 About 80 s of each pipeline run is rumur's liveness pass, and exploration
 takes about 25 s.
 
+The context read of the register port (doc/plan.rst, Context read for the
+register port) takes context-bank slots only and changes no lock, park or
+wake rule, so the models were not extended for it. They were run again at
+commit bc726fe, which adds it, and gave the same states and results (9 s,
+98 s and 95 s with rumur at 8 threads).
+
 Each check was seen to fail on a faulty rule. The ``faults`` target holds these
 variants, and each ends in the error shown. With two threads the first error
 found can change from run to run where two checks fail on the same trace.
