@@ -1,5 +1,5 @@
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn scan place cts route final picture picture-final picture-clocks check check-test FORCE
+.PHONY: synth floorplan pdn scan place cts route final picture picture-final picture-clocks picture-readme check check-test FORCE
 
 # LAYOUT FLOW
 # Each stage writes a checkpoint in BUILD_DIR and reruns only when the content
@@ -154,6 +154,18 @@ picture-clocks: $(BUILD_DIR)/clocks.png
 $(BUILD_DIR)/clocks.png: $(BUILD_DIR)/8_final.gds scripts/picture.tcl
 	DEF=$(BUILD_DIR)/8_final.def IMAGE=$@ LAYERS=1 CLOCKS=1 WIDTH=600 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture_clocks.log scripts/picture.tcl
+
+# PICTURE FOR THE README
+# Macros by role, placed cells and clock trunks of the final layout, written
+# to PICTURE_DIR. Highlights and labels need the GUI, so it runs offscreen.
+# Cells under a pixel high are not drawn, so the picture is drawn at twice
+# its width and then halved.
+PICTURE_DIR ?= $(BUILD_DIR)
+picture-readme:
+	@mkdir -p $(PICTURE_DIR)
+	DEF=$(FINAL_DEF) IMAGE=$(PICTURE_DIR)/readme_double.png WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit -no_init -no_splash -threads 1 -log $(PICTURE_DIR)/picture_readme.log scripts/picture_readme.tcl
+	magick $(PICTURE_DIR)/readme_double.png -resize 50% -strip -colors 256 $(PICTURE_DIR)/readme.png
 
 # HAND-OFF VIEWS
 # The views of doc/integration.rst (Hand-off section) from the final layout:
