@@ -104,9 +104,12 @@ foreach port [get_ports -quiet * -filter "direction == input"] {
     set master [[[lindex $loads 0] getInst] getMaster]
     set buffered [string match BUF* [$master getName]]
   }
+  # A bus bit's brackets would sit inside the buffer's name, which the
+  # sign-off extraction then fails to match (run t10), so they become '_'.
   if {!$buffered} {
+    set base [string map {[ _ ] _} $name]
     insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R \
-      -buffer_name ${name}_port_buf -net_name ${name}_port
+      -buffer_name ${base}_port_buf -net_name ${base}_port
     puts "place_detail: port buffer added on $name"
   }
   set_dont_touch [get_nets $name]
