@@ -103,3 +103,46 @@ clock-report-test:
 	  $(CLOCK_REPORT_RUN) -log $(CHECKS_DIR)/clock-case/report.log scripts/report_clocks.tcl > /dev/null
 	grep -q '^FAIL 240 sinks of core_clk have clock slew over 60 ps' $(CHECKS_DIR)/clock-case/report.log
 	grep -q '^FAIL 1 clock nets have no extracted wire' $(CHECKS_DIR)/clock-case/report.log
+
+# CELL ORIGIN
+# Lists the instances of every stage checkpoint, one layout tool session
+# each, then places every cell of the final layout by the stage at which it
+# first appears and the name that its command gave it. The sign-off report
+# beside SIGNOFF_REPORT gives the totals to agree with and the power table;
+# set SIGNOFF_REPORT empty to leave both out.
+CELL_ORIGIN_DIR ?= $(BUILD_DIR)/cell-origin
+CELL_ORIGIN_POWER = $(if $(SIGNOFF_REPORT),$(dir $(SIGNOFF_REPORT))power/instances.tsv)
+CELL_ORIGIN_STAGES := 2_floorplan 3_pdn 4_scan 5_1_global 5_2_stitch 5_3_place 6_1_tree 6_2_reorder 6_3_cts \
+  7_1_groute 7_2_route 7_3_trunks 8_final
+cell_origin_report = LIST_DIR=$(1) STAGES="$(2)" TOTALS=$(3) POWER_TSV=$(4) ORIGIN_TSV=$(1)/origin.tsv \
+  tclsh scripts/report_cell_origin.tcl > $(1)/report.txt; status=$$?; cat $(1)/report.txt; exit $$status
+
+.PHONY: cell-origin cell-origin-test
+
+cell-origin:
+	@mkdir -p $(CELL_ORIGIN_DIR)
+	CHECKPOINT=$(BUILD_DIR)/1_synth.v TOP=grazer LIST=$(CELL_ORIGIN_DIR)/1_synth.tsv \
+	  $(call layout_run,scripts/report_cell_origin.tcl,$(CELL_ORIGIN_DIR)/1_synth.log) > /dev/null
+	for stage in $(CELL_ORIGIN_STAGES); do \
+	  CHECKPOINT=$(BUILD_DIR)/$$stage.odb LIST=$(CELL_ORIGIN_DIR)/$$stage.tsv \
+	    $(call layout_run,scripts/report_cell_origin.tcl,$(CELL_ORIGIN_DIR)/$$stage.log) > /dev/null || exit 1; \
+	done
+	$(call cell_origin_report,$(CELL_ORIGIN_DIR),1_synth $(CELL_ORIGIN_STAGES),$(SIGNOFF_REPORT),$(CELL_ORIGIN_POWER))
+
+# The case has a cell under a name that no repair command gives, and a
+# report whose placed-cell count is one short. Each alone must fail.
+CELL_ORIGIN_CASE := tests/cases/cell_origin
+CELL_ORIGIN_CASE_STAGES := 1_synth 2_floorplan 5_3_place 6_1_tree 7_2_route 8_final
+
+cell-origin-test:
+	@mkdir -p $(CHECKS_DIR)/cell-origin-good $(CHECKS_DIR)/cell-origin-unknown $(CHECKS_DIR)/cell-origin-totals
+	cp $(CELL_ORIGIN_CASE)/*.tsv $(CHECKS_DIR)/cell-origin-good/
+	( $(call cell_origin_report,$(CHECKS_DIR)/cell-origin-good,$(CELL_ORIGIN_CASE_STAGES),$(CELL_ORIGIN_CASE)/report.json,) )
+	cp $(CELL_ORIGIN_CASE)/*.tsv $(CHECKS_DIR)/cell-origin-unknown/
+	cat $(CELL_ORIGIN_CASE)/unknown_cell.tsv >> $(CHECKS_DIR)/cell-origin-unknown/7_2_route.tsv
+	cat $(CELL_ORIGIN_CASE)/unknown_cell.tsv >> $(CHECKS_DIR)/cell-origin-unknown/8_final.tsv
+	! ( $(call cell_origin_report,$(CHECKS_DIR)/cell-origin-unknown,$(CELL_ORIGIN_CASE_STAGES),$(CELL_ORIGIN_CASE)/report.json,) )
+	grep -q '^FAIL 1 cells of no known origin, such as eco_fix7 ' $(CHECKS_DIR)/cell-origin-unknown/report.txt
+	cp $(CELL_ORIGIN_CASE)/*.tsv $(CHECKS_DIR)/cell-origin-totals/
+	! ( $(call cell_origin_report,$(CHECKS_DIR)/cell-origin-totals,$(CELL_ORIGIN_CASE_STAGES),$(CELL_ORIGIN_CASE)/report_short.json,) )
+	grep -q '^FAIL placed_cells is 10 here and 9 in ' $(CHECKS_DIR)/cell-origin-totals/report.txt
