@@ -260,7 +260,7 @@ reset-sim-test:
 
 # OWN CHECKS ON THE FINAL LAYOUT
 own-checks: final check scan-sim slvt-share clock-layers clock-spacing clock-report reset-sim
-own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test clock-spacing-test clock-report-test reset-sim-test flow-result-test
+own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test clock-spacing-test clock-report-test reset-sim-test flow-result-test cell-origin-test
 
 ci: docs bench check-test early route flow-result final equiv own-checks-test
 

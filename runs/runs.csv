@@ -12,3 +12,7 @@ layout-6-signoff,2026-12-24,27a41f3,signoff full-6,9.6,0,9.3,,0,16070,109871,SIG
 layout-7,2026-12-24,8b8e1f9,trunk repair,1.15,0,9.31,,0,,109851,trunks routed first; 0 trunk jogs; 15 trunk spacing places (make clock-spacing); full-7 stopped unfinished
 layout-8,2026-12-24,599ddd0,trunk repair,2.09,0,9.25,,0,,109924,trunks held with keep-outs through route and repair; 0 jogs; 0 spacing places
 layout-8-signoff,2026-12-24,599ddd0,signoff full-8,9.6,0,9.1,,0,16074,109924,SIGNOFF PASS; 28 checks passed; clock skew 43.9 ps; IR 2.21%
+cells-trial-a,2026-12-24,599ddd0,trunk repair,1.14,0,8.82,,0,15452,100487,global placement keeps no repair cells (-keep_resize_below_overflow 0); runs/cell-growth-layout-8.rst
+cells-trial-b,2026-12-24,599ddd0,trunk repair,7.30,0,8.37,,0,16042,111704,from layout 8's 6_2; hold margins 0 0 and -0.1 ps; rejected
+cells-trial-c,2026-12-24,599ddd0,trunk repair,1.94,0,8.96,,0,15980,108753,from layout 8's 6_3; no hold repair on global routes
+cells-trial-d,2026-12-24,599ddd0,trunk repair,4.75,0,3.91,,0,15277,98264,trials A and C together; not signed off
