@@ -119,6 +119,8 @@ cell_origin_report = LIST_DIR=$(1) STAGES="$(2)" TOTALS=$(3) POWER_TSV=$(4) ORIG
 
 .PHONY: cell-origin cell-origin-test
 
+# A listing needs one thread only.
+cell-origin: THREADS = 1
 cell-origin:
 	@mkdir -p $(CELL_ORIGIN_DIR)
 	CHECKPOINT=$(BUILD_DIR)/1_synth.v TOP=grazer LIST=$(CELL_ORIGIN_DIR)/1_synth.tsv \

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Slack through the repair cells of a routed layout, from the per-cell tables
-of scripts/report_repair_timing.tcl: setup repair chains on paths with slack,
-and hold buffers beyond the hold margin."""
 
 import collections
 import csv

@@ -1,8 +1,3 @@
-# Two modes. With CHECKPOINT set, the layout tool lists the instances of one
-# checkpoint (an .odb, or the synthesized netlist) into LIST. Without it, plain
-# tclsh reads the lists of LIST_DIR in the order of STAGES and prints where the
-# cells of the last one came from.
-
 # INSTANCE LIST OF ONE CHECKPOINT
 # Buffers and inverters also get the kinds of pin that they serve, found by
 # walking forward through further buffers and inverters: sram (a macro
@@ -88,6 +83,8 @@ proc list_checkpoint {checkpoint list_file} {
   puts "cell_origin: [llength [$block getInsts]] instances of $checkpoint"
 }
 
+# With CHECKPOINT set, the layout tool only lists that checkpoint. The rest
+# runs in plain tclsh on the lists of all stages.
 if {[info exists ::env(CHECKPOINT)]} {
   list_checkpoint $::env(CHECKPOINT) $::env(LIST)
   exit 0

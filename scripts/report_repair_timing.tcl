@@ -1,9 +1,6 @@
-# Timing of the cells that the flow added, on a routed layout with extracted
-# wires: slack through every repair cell, and the SRAM macros' clock lead with
-# its what-if. One session per mode and corner; the libraries are the ones
-# that the sign-off timing run of that mode and corner read.
-
 # LIBRARIES, LAYOUT AND WIRES
+# The libraries are those that the sign-off timing run of this mode and
+# corner read, since its aged flop models differ from the kit's.
 set file [open $::env(SIGNOFF_STA)]
 set text [read $file]
 close $file
