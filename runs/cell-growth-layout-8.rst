@@ -391,7 +391,32 @@ together.
 In trial D the repair on extracted wires found setup and hold met
 (``RCX-0910 Routed: setup slack 4.747, total 0.000, hold slack 3.914``)
 and added nothing; its hold is 5.3 ps thinner than layout 8's at the
-flow's extraction.
+flow's extraction. After the fill stage, ``signoff run signoff/grazer.toml
+-D build=build/cells-trialD --only slack,electrical`` passed both checks
+(84 of 84 slack items, 25 of 25 electrical items; folder
+``build/cells-signoff-D``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Sign-off, worst slack
+     - Layout 8 (full-8)
+     - Trial D
+   * - Setup, func_aged SS
+     - +9.57 ps
+     - +17.73 ps
+   * - Hold, func_aged FF
+     - +9.10 ps
+     - +4.19 ps
+   * - Hold, func_aged SS
+     - +19.99 ps
+     - +15.04 ps
+   * - Hold, func_fresh FF
+     - +10.04 ps
+     - +7.69 ps
+
+The other sign-off checks were not run on trial D.
 
 Proposed flow changes
 ---------------------
@@ -411,9 +436,10 @@ Proposed flow changes
   more buffers (setup repair buffers 15,871 against 6,212), so those rows
   are the ones to watch.
 - Both together (trial D): 98,264 standard cells (11,660 fewer, 10.6%),
-  15,277.3 um2 of cells (5.0% less), 1,687 hold buffers, setup +4.75 ps
-  and hold +3.91 ps at the flow's extraction. This is the combination to
-  take to a sign-off run, because its hold margin at FF is untried.
+  15,277.3 um2 of cells (5.0% less), 1,687 hold buffers. Sign-off slack
+  and electrical checks pass on it, with setup +17.73 ps at SS and hold
+  +4.19 ps at FF (func_aged). The next step is a full sign-off run of a
+  layout built this way.
 - ``flow/place_detail.tcl``: the setup repairs of this stage run under
   ideal clocks and repair hold as well, which added 89 hold buffers at the
   SRAM data inputs (``wd_in``, -18.3 ps) before the tree gave the macros
@@ -444,8 +470,10 @@ The 20 macro clock buffers are justified by hold at the macro inputs
 Not run or not checked
 ----------------------
 
-- No trial went through fill or sign-off, and their timing is the flow's
-  own extraction at the trunk repair stage, not run full-8's.
+- Trials A to C did not go through fill or sign-off, and their timing is
+  the flow's own extraction at the trunk repair stage. Trial D went
+  through fill and the sign-off slack and electrical checks only; its
+  power, IR drop, DRC, LVS, equivalence and own checks were not run.
 - The hold-buffer removal count is an estimate from the buffers' own
   delays, not a rerun; the setup figures do not show whether a buffer
   serves slew or load.

@@ -16,3 +16,4 @@ cells-trial-a,2026-12-24,599ddd0,trunk repair,1.14,0,8.82,,0,15452,100487,global
 cells-trial-b,2026-12-24,599ddd0,trunk repair,7.30,0,8.37,,0,16042,111704,from layout 8's 6_2; hold margins 0 0 and -0.1 ps; rejected
 cells-trial-c,2026-12-24,599ddd0,trunk repair,1.94,0,8.96,,0,15980,108753,from layout 8's 6_3; no hold repair on global routes
 cells-trial-d,2026-12-24,599ddd0,trunk repair,4.75,0,3.91,,0,15277,98264,trials A and C together; not signed off
+cells-trial-d-signoff,2026-12-24,599ddd0,signoff slack electrical,17.7,0,4.2,,,15277,98264,trial D; --only slack,electrical passed; other checks not run
