@@ -336,8 +336,8 @@ Trials
 
 Each trial ran the flow's stage scripts, copied with one change, from a
 checkpoint of layout 8 to the trunk repair stage (``build/cells-trial*``,
-flow figures at ``7_3_trunks``, with the flow's extraction). None went to
-sign-off.
+flow figures at ``7_3_trunks``, with the flow's extraction). Trial D
+alone went on to the sign-off slack and electrical checks.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +388,7 @@ buffers more (8,809 setup buffers against 6,212) and hold repair there
 still adds 3,204 cells. Trial C's repair on extracted wires adds 1,753
 hold buffers instead of the 2,902 that global route and that repair added
 together.
+
 In trial D the repair on extracted wires found setup and hold met
 (``RCX-0910 Routed: setup slack 4.747, total 0.000, hold slack 3.914``)
 and added nothing; its hold is 5.3 ps thinner than layout 8's at the
@@ -461,8 +462,9 @@ them yet:
 - 3,803 setup repair buffers in 1,754 chains that keep 100 ps of setup
   slack with their whole delay taken off. A slew report on the nets that
   they drive would tell whether they serve slew; none was run.
-- The rest of the hold buffers: the estimate above leaves 413 of 3,954
-  chained hold buffers needed for a 5 ps margin.
+- Hold buffers beyond a 5 ps margin: 3,541 of the 3,954 chained ones by
+  the estimate above. Trial D goes part of the way in the flow (2,304
+  fewer hold buffers, hold +4.19 ps at sign-off).
 
 The 20 macro clock buffers are justified by hold at the macro inputs
 (what-if above), not by the read paths.
