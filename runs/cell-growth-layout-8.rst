@@ -124,13 +124,13 @@ Origin of the cells
      - **28,668.6**
      - **2,052.9**
    * - Tap and end cap cells
-     - 2
+     - 2_floorplan
      - 10,684
      - 311.5
      - 0
      - 0
    * - Fill (fillers only, no decap)
-     - 8
+     - 8_final
      - 680,812
      - 19,347.2
      - 0
