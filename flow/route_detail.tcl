@@ -58,8 +58,10 @@ detailed_route -output_drc $build/7_2_route_drc.rpt -bottom_routing_layer M2 -to
 # new and moved cells, since its route otherwise tapered three trunks near
 # the core's inner corner (trial layout 8 of runs/2026-12-24-layout-7.rst).
 # Holding a net as special changes neither its extracted wire nor timing.
+# Hold is repaired to 6 ps, which the block keeps for flat timing at the top
+# (doc/integration.rst).
 set_extraction_rules_file $platform/rcx_patterns.rules
-layout_repair_routed 2 $platform/rcx_patterns.rules
+layout_repair_routed 6 $platform/rcx_patterns.rules
 foreach obstruction $keepouts {
   odb::dbObstruction_destroy $obstruction
 }

@@ -27,10 +27,13 @@ detailed_placement
 global_route -congestion_report_file $build/7_1_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# No hold repair here: estimated wires read hold pessimistically, and on
+# layout 8 this repair added 2,364 buffers to mend one endpoint at -0.69 ps,
+# whose paths then kept a median 37 ps at sign-off. The repair on extracted
+# wires after detailed routing mends hold.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
