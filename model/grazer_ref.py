@@ -260,11 +260,17 @@ def make_result(e, c, status):
                   snd_una=c.snd_una, packets=c.packets & MASK16, credit=c.credit)
 
 
+def context_words(word):
+    """The eight CTX_DATA words of a packed context, CTX_DATA[0] first."""
+    return [(word >> (32 * n)) & MASK32 for n in range(8)]
+
+
 # CONTEXT STORE
 class Reference:
     def __init__(self):
         self.contexts = [Context() for _ in range(2048)]
         self.table = reset_table()
+        self.history = [[0] for _ in range(2048)]
 
     def write_row(self, opcode, word):
         self.table[opcode] = Row.from_word(word)
@@ -275,7 +281,25 @@ class Reference:
         status = 0
         for op in row.program():
             status |= micro_op(op, e, c)
+        self.history[e.conn].append(c.pack())
         return make_result(e, c, status)
+
+    def core_reset(self):
+        self.__init__()
+
+    def context(self, conn):
+        return self.contexts[conn].pack()
+
+    def read_prefix(self, conn, word, included, accepted):
+        """Prefix of the connection's events whose context a context read returned, or None.
+
+        included counts the events whose results were transferred before the CTX_CONN write's
+        request, accepted those accepted before the acknowledge of the read that saw done."""
+        states = self.history[conn]
+        for prefix in range(included, min(accepted, len(states) - 1) + 1):
+            if states[prefix] == word:
+                return prefix
+        return None
 
 
 def process(events, table=None, contexts=None):
@@ -400,6 +424,25 @@ def self_test():
     check("order tags", [result.tag for result in streams[20]], [1, 3, 4])
     check("order rcv_nxt", [result.rcv_nxt for result in streams[20]], [0, 5, 10])
 
+    # context read: every field, the prefix bounds and a mix of two updates
+    model = Reference()
+    model.run(Event(conn=30, opcode=3, flags=0x21, length=7, seq=100, ack=200, window=300))
+    model.run(Event(conn=30, opcode=2, flags=0x40, length=10, seq=100, ack=250))
+    model.run(Event(conn=30, opcode=9, flags=0x80, length=5, ack=260, window=40))
+    check("context words", context_words(model.context(30)),
+          [110, 260, 260, 290 | (300 << 16), 35 | (3 << 16), 22 << 16, 0, 40 | (1 << 16) | (0x61 << 20)])
+    after_init = model.history[30][1]
+    after_seq = model.history[30][2]
+    mixed = (after_init & ((1 << 128) - 1)) | (after_seq >> 128 << 128)
+    check("read after every event", model.read_prefix(30, model.context(30), 0, 3), 3)
+    check("read of an older prefix", model.read_prefix(30, after_init, 0, 3), 1)
+    check("read below the included bound", model.read_prefix(30, after_init, 2, 3), None)
+    check("read above the accepted bound", model.read_prefix(30, model.context(30), 0, 2), None)
+    check("mix of two updates", model.read_prefix(30, mixed, 0, 3), None)
+    check("untouched connection", model.read_prefix(31, 0, 0, 0), 0)
+    model.core_reset()
+    check("zeroed by a core reset", model.read_prefix(30, 0, 0, 0), 0)
+
     for failure in failures:
         print("FAIL", failure)
     print(f"self-test: {'PASS' if not failures else 'FAIL'} ({len(failures)} failures)")
@@ -410,6 +453,8 @@ def main():
     parser = argparse.ArgumentParser(description="Grazer-CUE functional reference model")
     parser.add_argument("--self-test", action="store_true", help="run the hand-worked cases")
     parser.add_argument("--events", help="file of events, one 128-bit hexadecimal word per line")
+    parser.add_argument("--read", type=int, metavar="CONN",
+                        help="after the events, print the CTX_DATA words of one connection")
     args = parser.parse_args()
 
     if args.self_test:
@@ -418,8 +463,12 @@ def main():
     if args.events:
         with open(args.events) as source:
             events = [Event.unpack(int(line, 16)) for line in source if line.strip()]
-        for result in process(events):
-            print(f"{result.pack():032x}")
+        model = Reference()
+        for e in events:
+            print(f"{model.run(e).pack():032x}")
+        if args.read is not None:
+            for n, word in enumerate(context_words(model.context(args.read))):
+                print(f"CTX_DATA[{n}] {word:08x}")
         return 0
 
     parser.print_help()
