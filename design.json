@@ -62,7 +62,8 @@
       "+test=set_full",
       "+test=regs",
       "+test=resets",
-      "+test=ops"
+      "+test=ops",
+      "+test=ctx"
     ]
   },
   "spec": "doc/interface.rst",

@@ -24,6 +24,8 @@ module grazer_tb;
   localparam logic [11:0] ADDR_PARKS_HI   = 12'h015;
   localparam logic [11:0] ADDR_STALLS_LO  = 12'h016;
   localparam logic [11:0] ADDR_STALLS_HI  = 12'h017;
+  localparam logic [11:0] ADDR_CTX_CONN   = 12'h020;
+  localparam logic [11:0] ADDR_CTX_DATA   = 12'h028;
   localparam logic [11:0] ADDR_OPCODE     = 12'h100;
 
   localparam logic [31:0] ID_VALUE = {16'h475A, 8'h01, 8'(LANES)};
@@ -298,6 +300,12 @@ module grazer_tb;
   context_t ctx_ahead [CONNS];                   // stimulus only: the context after every accepted event
   int       conn_version [CONNS][OPCODES];
 
+  // Per connection since the last core reset, for the context read: the acceptance and result
+  // times of its events, and the context after each prefix of them whose last result has arrived.
+  realtime  accept_log [CONNS][$];
+  realtime  result_log [CONNS][$];
+  context_t state_log [CONNS][$];
+
   // Every row written since the last core reset; an event may run any version whose request
   // had started before its result and none older than the last one acknowledged before it was accepted.
   row_t     version_row [OPCODES][$];
@@ -351,6 +359,10 @@ module grazer_tb;
   function automatic void clear_model();
     for (int c = 0; c < CONNS; c++) begin
       expected[c].delete();
+      accept_log[c].delete();
+      result_log[c].delete();
+      state_log[c].delete();
+      state_log[c].push_back('0);
       ctx_model[c] = '0;
       ctx_ahead[c] = '0;
       for (int op = 0; op < OPCODES; op++)
@@ -391,6 +403,7 @@ module grazer_tb;
     p.accept_cycle = cycle;
     p.low_version = low_version(e.opcode, $realtime);
     expected[e.conn].push_back(p);
+    accept_log[e.conn].push_back($realtime);
     outstanding++;
     n_accepted++;
     last_progress = cycle;
@@ -451,6 +464,8 @@ module grazer_tb;
       found = high;
     end
     ctx_model[got.conn] = chosen.ctx;
+    state_log[got.conn].push_back(chosen.ctx);
+    result_log[got.conn].push_back($realtime);
     conn_version[got.conn][op] = found;
     outstanding--;
     n_results++;
@@ -463,6 +478,89 @@ module grazer_tb;
         fail($sformatf("hand-computed fields differ for tag %0d: want %h under mask %h, got %s",
                        got.tag, golden_value[got.tag], golden_mask[got.tag], show_result(got)));
     end
+  endfunction
+
+  // CONTEXT READ CHECK
+  // A read returns the context after some prefix of its connection's accepted events: at least
+  // every event whose result left before the CTX_CONN write's request, and no event accepted after
+  // the acknowledge of the CTX_CONN read that first saw done. Contexts after events still in
+  // flight are derived from the last result, with every opcode row version they may run.
+  localparam int STATE_LIMIT = 64;
+
+  int read_low = 0;
+  int read_high = 0;
+
+  function automatic logic [11:0] field_changes(context_t a, context_t b);
+    return {a.errors != b.errors, a.flags_seen != b.flags_seen, a.state != b.state, a.timer != b.timer,
+            a.bytes != b.bytes, a.packets != b.packets, a.credit != b.credit, a.snd_wnd != b.snd_wnd,
+            a.rcv_wnd != b.rcv_wnd, a.snd_nxt != b.snd_nxt, a.snd_una != b.snd_una, a.rcv_nxt != b.rcv_nxt};
+  endfunction
+
+  string field_name [12] = '{"rcv_nxt", "snd_una", "snd_nxt", "rcv_wnd", "snd_wnd", "credit",
+                             "packets", "bytes", "timer", "state", "flags_seen", "errors"};
+
+  function automatic string show_context(context_t c);
+    string numbers;
+    string counts;
+    numbers = $sformatf("rcv_nxt %08h snd_una %08h snd_nxt %08h rcv_wnd %04h snd_wnd %04h credit %04h",
+                        c.rcv_nxt, c.snd_una, c.snd_nxt, c.rcv_wnd, c.snd_wnd, c.credit);
+    counts = $sformatf("packets %08h bytes %012h timer %04h state %0d flags_seen %02h errors %0d",
+                       c.packets, c.bytes, c.timer, c.state, c.flags_seen, c.errors);
+    return {numbers, " ", counts};
+  endfunction
+
+  function automatic string show_changes(logic [11:0] changes);
+    string names;
+    names = "";
+    for (int f = 0; f < 12; f++)
+      if (changes[f])
+        names = {names, " ", field_name[f]};
+    return names;
+  endfunction
+
+  function automatic int read_prefix(int conn, context_t got, realtime req_time, realtime done_ack);
+    context_t states [$];
+    context_t next [$];
+    context_t state;
+    pending_t p;
+    int       confirmed;
+    int       first;
+    int       op;
+    bit       seen;
+    read_low = 0;
+    while (read_low < result_log[conn].size() && result_log[conn][read_low] < req_time)
+      read_low++;
+    read_high = 0;
+    while (read_high < accept_log[conn].size() && accept_log[conn][read_high] <= done_ack)
+      read_high++;
+    confirmed = state_log[conn].size() - 1;
+    for (int k = read_low; k <= read_high && k <= confirmed; k++)
+      if (state_log[conn][k] == got)
+        return k;
+
+    states.push_back(state_log[conn][confirmed]);
+    for (int j = 0; j < expected[conn].size() && confirmed + 1 + j <= read_high; j++) begin
+      p = expected[conn][j];
+      op = p.ev.opcode;
+      first = (conn_version[conn][op] > p.low_version) ? conn_version[conn][op] : p.low_version;
+      next.delete();
+      foreach (states[s])
+        for (int v = first; v < version_row[op].size(); v++) begin
+          state = run_event(states[s], p.ev, version_row[op][v]).ctx;
+          seen = 1'b0;
+          foreach (next[i])
+            if (next[i] == state)
+              seen = 1'b1;
+          if (!seen && next.size() < STATE_LIMIT)
+            next.push_back(state);
+        end
+      states = next;
+      if (confirmed + 1 + j >= read_low)
+        foreach (states[s])
+          if (states[s] == got)
+            return confirmed + 1 + j;
+    end
+    return -1;
   endfunction
 
   // STIMULUS
@@ -561,6 +659,10 @@ module grazer_tb;
 
   function automatic void offer_fixed(event_t e);
     offer_q.push_back('{ev: e, at_edge: 0, fill: 1'b0});
+  endfunction
+
+  function automatic void offer_fixed_at(event_t e, longint at_edge);
+    offer_q.push_back('{ev: e, at_edge: at_edge, fill: 1'b0});
   endfunction
 
   function automatic void golden(int tag, logic [127:0] mask, logic [127:0] value);
@@ -713,9 +815,14 @@ module grazer_tb;
   bit          reg_reset_seen = 1'b0;
 
   // RESET MONITOR
-  bit  req_at_core_release = 1'b0;
+  bit      req_at_core_release = 1'b0;
+  bit      req_at_reg_release = 1'b0;
+  bit      ctx_write_at_core_release = 1'b0;
+  realtime core_release_time = 0.0;
+  realtime core_reset_time = 0.0;
 
   always @(negedge core_rst_n) begin
+    core_reset_time = $realtime;
     clear_model();
     core_reset_seen = 1'b1;
     awaiting_ready = 1'b0;
@@ -735,8 +842,10 @@ module grazer_tb;
 
   always @(posedge core_rst_n) begin
     release_cycle = cycle;
+    core_release_time = $realtime;
     awaiting_ready = 1'b1;
     req_at_core_release = rp_req;
+    ctx_write_at_core_release = rp_req && rp_we && rp_addr == ADDR_CTX_CONN;
     if (reg_busy && rp_req && rp_we && reg_addr_now[11:4] == 8'h10) begin
       version_row[reg_addr_now[3:0]].push_back(word_row(reg_data_now));
       version_req[reg_addr_now[3:0]].push_back($realtime);
@@ -744,6 +853,8 @@ module grazer_tb;
       reg_version = version_row[reg_addr_now[3:0]].size() - 1;
     end
   end
+
+  always @(posedge reg_rst_n) req_at_reg_release = rp_req;
 
   always @(negedge reg_rst_n) begin
     reg_reset_seen = 1'b1;
@@ -808,6 +919,11 @@ module grazer_tb;
   logic [11:0] reg_cmd_addr = '0;
   logic [31:0] reg_cmd_data = '0;
   logic [31:0] reg_cmd_rdata = '0;
+  realtime     ack_rise_time = 0.0;
+  realtime     last_req_time = 0.0;              // rp_req driven high, on a falling reg_clk edge
+  realtime     last_ack_time = 0.0;              // the rp_ack rise that ended the access
+
+  always @(posedge rp_ack) ack_rise_time = $realtime;
 
   task automatic reg_access(input logic we, input logic [11:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata);
@@ -895,6 +1011,8 @@ module grazer_tb;
           break;
         end
       end
+      last_req_time = reg_req_time;
+      last_ack_time = ack_rise_time;
       reg_busy = 1'b0;
       reg_version = -1;
       reg_pending = 1'b0;
@@ -936,6 +1054,164 @@ module grazer_tb;
 
   task automatic expect_row(input int op, input row_t row);
     reg_expect(ADDR_OPCODE + 12'(op), row_word(row), $sformatf("OPCODE[%0d]", op));
+  endtask
+
+  // CONTEXT READ ACCESSES
+  localparam int CTX_DONE_REG_CYCLES = 7;       // after the write's rp_ack
+  localparam int CTX_DONE_CORE_CYCLES = 312;    // after the release of core_rst_n
+
+  typedef struct {
+    int      conn;
+    realtime req_time;                           // CTX_CONN write request driven
+    realtime write_ack;                          // its rp_ack rise
+    realtime done_ack;                           // rp_ack rise of the first CTX_CONN read with done
+    int      polls;
+  } ctx_read_t;
+
+  int ctx_checked = 0;
+  int ctx_spanned = 0;                           // reads with events of the connection between the bounds
+  int ctx_inside = 0;                            // reads that returned a state strictly between the bounds
+  int ctx_ignored = 0;                           // second writes seen ignored
+  int ctx_discarded = 0;                         // data rejected by the last CTX_CONN read
+
+  task automatic ctx_start(input int conn, input bit junk, output ctx_read_t r);
+    logic [31:0] data;
+    data = {21'd0, 11'(conn)};
+    if (junk)
+      data = data | 32'hFFFF_F800;
+    reg_write(ADDR_CTX_CONN, data);
+    r.conn = conn;
+    r.req_time = last_req_time;
+    r.write_ack = last_ack_time;
+    r.done_ack = 0.0;
+    r.polls = 0;
+  endtask
+
+  // Reserved bits read 0 and busy is never set with done. A negative conn skips the conn check.
+  task automatic ctx_status(input int conn, output logic [31:0] word);
+    reg_read(ADDR_CTX_CONN, word);
+    if ((word & 32'hFFFC_F800) != 32'd0)
+      fail($sformatf("CTX_CONN reserved bits set: %h", word));
+    if (conn >= 0 && int'(word[10:0]) != conn)
+      fail($sformatf("CTX_CONN.conn reads %0d, expected %0d", word[10:0], conn));
+    if (word[16] && word[17])
+      fail($sformatf("CTX_CONN busy and done both set: %h", word));
+  endtask
+
+  // A poll first sampled this late must see done.
+  function automatic realtime ctx_deadline(ctx_read_t r);
+    realtime after_write;
+    realtime after_reset;
+    after_write = r.write_ack + CTX_DONE_REG_CYCLES * reg_period;
+    after_reset = core_release_time + CTX_DONE_CORE_CYCLES * core_period;
+    return (after_write > after_reset) ? after_write : after_reset;
+  endfunction
+
+  // The request of a poll is first sampled half a reg_clk period after it is driven. A CTX_DATA
+  // word read between two polls that still see done = 0 must be 0.
+  task automatic ctx_wait(inout ctx_read_t r, input bit peek);
+    logic [31:0] word;
+    logic [31:0] data;
+    bit          data_read;
+    bit          late;
+    int          index;
+    data_read = 1'b0;
+    late = 1'b0;
+    index = 0;
+    forever begin
+      ctx_status(r.conn, word);
+      r.polls++;
+      if (data_read && !word[17] && data != 32'd0)
+        fail($sformatf("CTX_DATA[%0d] reads %h while CTX_CONN.done is 0", index, data));
+      if (word[17]) begin
+        r.done_ack = last_ack_time;
+        break;
+      end
+      if (!word[16]) begin
+        fail($sformatf("CTX_CONN reads %h after a read of connection %0d was started", word, r.conn));
+        break;
+      end
+      if (!late && last_req_time + reg_period / 2.0 >= ctx_deadline(r)) begin
+        late = 1'b1;
+        fail($sformatf("CTX_CONN.done still 0 in a read sampled %0.2f reg_clk cycles after the write of connection %0d",
+                       (last_req_time + reg_period / 2.0 - r.write_ack) / reg_period, r.conn));
+      end
+      if (r.polls > 60) begin
+        fail($sformatf("CTX_CONN.done never rose for connection %0d", r.conn));
+        break;
+      end
+      data_read = 1'b0;
+      if (peek) begin
+        index = r.polls % 8;
+        reg_read(ADDR_CTX_DATA + 12'(index), data);
+        data_read = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic ctx_fetch(input int first, output context_t got);
+    logic [255:0] bits;
+    logic [31:0]  word;
+    int           index;
+    bits = '0;
+    for (int i = 0; i < 8; i++) begin
+      index = (first + i) % 8;
+      reg_read(ADDR_CTX_DATA + 12'(index), word);
+      bits[index * 32 +: 32] = word;
+    end
+    got = context_t'(bits);
+  endtask
+
+  task automatic ctx_check(input ctx_read_t r, input context_t got, input string label, output int prefix);
+    context_t nearest;
+    int       confirmed;
+    prefix = read_prefix(r.conn, got, r.req_time, r.done_ack);
+    ctx_checked++;
+    if (read_high > read_low)
+      ctx_spanned++;
+    if (prefix > read_low && prefix < read_high)
+      ctx_inside++;
+    if (prefix < 0) begin
+      confirmed = state_log[r.conn].size() - 1;
+      nearest = state_log[r.conn][(read_high < confirmed) ? read_high : confirmed];
+      fail($sformatf("%s context read of connection %0d matches no prefix of %0d to %0d events\n    got       %s\n    prefix %0d  %s\n    differs in%s",
+                     label, r.conn, read_low, read_high, show_context(got),
+                     (read_high < confirmed) ? read_high : confirmed, show_context(nearest),
+                     show_changes(field_changes(got, nearest))));
+    end
+  endtask
+
+  // The words count only if CTX_CONN still shows done and the same connection after them, and a
+  // core reset among them must leave done at 0. Times are taken at the rp_ack rises, because an
+  // access returns only after its rp_ack has fallen.
+  task automatic ctx_confirm(inout ctx_read_t r, input int turn, input string label);
+    context_t    got;
+    logic [31:0] word;
+    int          prefix;
+    r.done_ack = last_ack_time;
+    ctx_fetch(turn, got);
+    ctx_status(-1, word);
+    if (core_reset_time >= r.done_ack) begin
+      if (core_reset_time < last_ack_time) begin
+        if (word[17])
+          fail($sformatf("CTX_CONN reads %h after a core reset among the CTX_DATA reads", word));
+        ctx_discarded++;
+      end
+    end else if (!word[17] || int'(word[10:0]) != r.conn) begin
+      fail($sformatf("CTX_CONN reads %h after the CTX_DATA reads of connection %0d", word, r.conn));
+    end else begin
+      ctx_check(r, got, label, prefix);
+    end
+  endtask
+
+  // Start, poll and fetch one context read, and check it.
+  task automatic ctx_read(input int conn, input int turn, input string label, output int prefix,
+                          output context_t got);
+    ctx_read_t r;
+    ctx_start(conn, turn % 2 == 1, r);
+    ctx_wait(r, 1'b1);
+    ctx_fetch(turn, got);
+    ctx_check(r, got, label, prefix);
   endtask
 
   // WAITING
@@ -1106,15 +1382,42 @@ module grazer_tb;
   endtask
 
   // WORKLOAD
-  task automatic test_workload();
+  logic [63:0] workload_seed = '0;
+  bit          reader_on = 1'b0;
+  bit          reader_busy = 1'b0;
+
+  // Context reads back to back, half of them of the connection accepted last. They draw no
+  // random numbers, so the event stream is the same as in a window without them.
+  task automatic ctx_reader();
+    context_t got;
+    int       conn;
+    int       prefix;
+    int       turn;
+    int       spanned;
+    reader_busy = 1'b1;
+    turn = 0;
+    spanned = ctx_spanned;
+    while (reader_on) begin
+      if (turn % 2 == 0 && recent.size() > 0)
+        conn = recent[recent.size() - 1];
+      else
+        conn = pool[(turn * 97) % pool.size()];
+      ctx_read(conn, turn, "workload", prefix, got);
+      turn++;
+    end
+    note($sformatf("%0d context reads during the workload, %0d with events of the connection between the bounds",
+                   turn, ctx_spanned - spanned));
+    reader_busy = 1'b0;
+  endtask
+
+  task automatic workload_window(input bit reads, output longint rate);
     longint start_cycle;
     longint start_events;
     longint parks;
     longint events;
-    longint rate;
-    pool.delete();
-    for (int i = 0; i < 1024; i++)
-      pool.push_back((i * 1237) % CONNS);
+    rng_state = workload_seed;
+    tag_counter = '0;
+    recent.delete();
     ops_mode = OPS_WORKLOAD;
     collide_permille = 80;
     ready_mode = READY_HIGH;
@@ -1122,17 +1425,52 @@ module grazer_tb;
     wait_cycles(1500);
     start_cycle = cycle;
     start_events = n_accepted;
-    $display("FIGURE workload_start_ns %0d", longint'($realtime));
+    if (reads) begin
+      $display("FIGURE workload_start_ns %0d", longint'($realtime));
+      reader_on = 1'b1;
+      fork
+        ctx_reader();
+      join_none
+    end
     wait_cycles(6000);
     events = n_accepted - start_events;
     rate = events * 1000 / (cycle - start_cycle);
-    $display("FIGURE workload_end_ns %0d", longint'($realtime));
-    note($sformatf("%0d events accepted in %0d cycles", events, cycle - start_cycle));
+    if (reads)
+      $display("FIGURE workload_end_ns %0d", longint'($realtime));
+    if (reads)
+      note($sformatf("%0d events accepted in %0d cycles with context reads", events, cycle - start_cycle));
+    else
+      note($sformatf("%0d events accepted in %0d cycles without context reads", events, cycle - start_cycle));
+    reader_on = 1'b0;
+    wait (reader_busy == 1'b0);
     drain();
     read_counter(ADDR_PARKS_LO, parks);
     note($sformatf("%0d of %0d events parked (%0d per thousand)", parks, n_accepted, parks * 1000 / n_accepted));
     check_quiet(-1);
+  endtask
+
+  // The same seed runs twice from a core reset, without and then with context reads, and the
+  // run with reads must keep the required rate.
+  localparam int REQUIRED_PER_KCYCLE = 541;
+
+  task automatic test_workload();
+    longint quiet_rate;
+    longint rate;
+    pool.delete();
+    for (int i = 0; i < 1024; i++)
+      pool.push_back((i * 1237) % CONNS);
+    workload_seed = rng_state;
+    workload_window(1'b0, quiet_rate);
+    $display("FIGURE events_per_kcycle_without_reads %0d", quiet_rate);
+    pulse_resets(1'b1, 1'b0, RESET_NS);
+    wait_ready();
+    wait_cycles(2);
+    workload_window(1'b1, rate);
     $display("FIGURE events_per_kcycle %0d", rate);
+    if (rate < REQUIRED_PER_KCYCLE)
+      fail($sformatf("%0d events per 1,000 cycles with context reads, below %0d", rate, REQUIRED_PER_KCYCLE));
+    if (rate != quiet_rate)
+      note($sformatf("context reads changed the workload from %0d to %0d events per 1,000 cycles", quiet_rate, rate));
   endtask
 
   // WAKEUP
@@ -1516,7 +1854,7 @@ module grazer_tb;
 
   task automatic test_regs();
     logic [31:0] word;
-    logic [11:0] unmapped [16];
+    logic [11:0] unmapped [18];
     row_t        row;
     longint      previous_parks;
     longint      previous_stalls;
@@ -1532,8 +1870,8 @@ module grazer_tb;
     for (int op = 0; op < OPCODES; op++)
       expect_row(op, reset_row(op));
 
-    unmapped = '{12'h003, 12'h00F, 12'h018, 12'h01F, 12'h020, 12'h0FF, 12'h110, 12'h11F,
-                 12'h200, 12'h401, 12'h411, 12'h501, 12'h801, 12'h901, 12'h911, 12'hFFF};
+    unmapped = '{12'h003, 12'h00F, 12'h018, 12'h01F, 12'h021, 12'h027, 12'h030, 12'h0FF, 12'h110,
+                 12'h11F, 12'h200, 12'h401, 12'h411, 12'h501, 12'h801, 12'h901, 12'h911, 12'hFFF};
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'd0, "unmapped address");
@@ -1983,6 +2321,461 @@ module grazer_tb;
   endtask
 
 
+  // CTX
+  int ctx_conns [8];
+
+  // Payload from the context ahead, such that every micro-operation of the row changes a field.
+  // Rows: 3 INIT, COUNT; 10 SEQ, RCV, ACK, WND; 11 CREDIT, COUNT, TIMER, SEQ out of order;
+  // 12 TIMER, CLOSE, COUNT; 13 SEQ, WND, COUNT, TIMER.
+  function automatic event_t changing_event(int conn, int op);
+    event_t   e;
+    context_t c;
+    int       free_bit;
+    c = ctx_ahead[conn];
+    e = make_event(conn, op);
+    e.length = 16'(1 + rand_below(200));
+    e.flags = 8'h01 << rand_below(7);
+    e.seq = c.rcv_nxt;
+    e.ack = c.snd_nxt + 32'(1 + rand_below(5000));
+    e.window = c.snd_wnd + 16'(1 + rand_below(1000));
+    case (op)
+      3: begin
+        e.seq = rand32();
+        e.ack = rand32();
+        e.window = 16'h8000 | 16'(rand32());
+      end
+      10: begin
+        free_bit = rand_below(8);
+        for (int i = 0; i < 8 && c.flags_seen[free_bit]; i++)
+          free_bit = (free_bit + 1) % 8;
+        e.flags = 8'h01 << free_bit;
+      end
+      11: begin
+        e.flags = 8'h80;
+        e.seq = c.rcv_nxt + 32'(1 + rand_below(1000));
+        e.window = c.timer + 16'(1 + rand_below(1000));
+        if (e.window == e.length)
+          e.window = e.window + 16'd1;
+      end
+      12: e.flags = 8'h00;
+      13: begin
+        e.flags = 8'h80;
+        if (e.window == c.timer)
+          e.window = e.window + 16'd1;
+      end
+      default: ;
+    endcase
+    return e;
+  endfunction
+
+  // Every field after known updates, one connection in each bank, events spread over the lanes.
+  task automatic ctx_fields();
+    int          rounds [9];
+    int          changed [12];
+    int          prefix;
+    logic [11:0] changes;
+    logic [31:0] word;
+    context_t    last [8];
+    context_t    got;
+    reg_write(ADDR_OPCODE + 12'd10, row_word(make_row(3, UOP_SEQ, UOP_RCV, UOP_ACK, UOP_WND)));
+    reg_write(ADDR_OPCODE + 12'd11, row_word(make_row(3, UOP_CREDIT, UOP_COUNT, UOP_TIMER, UOP_SEQ)));
+    reg_write(ADDR_OPCODE + 12'd12, row_word(make_row(2, UOP_TIMER, UOP_CLOSE, UOP_COUNT, UOP_NOP)));
+    reg_write(ADDR_OPCODE + 12'd13, row_word(make_row(3, UOP_SEQ, UOP_WND, UOP_COUNT, UOP_TIMER)));
+    rounds = '{3, 10, 11, 10, 11, 12, 3, 11, 10};
+    for (int f = 0; f < 12; f++)
+      changed[f] = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      ctx_conns[bank] = conn_of_bank(bank);
+      last[bank] = '0;
+    end
+    ready_mode = READY_HIGH;
+    foreach (rounds[round]) begin
+      for (int bank = 0; bank < 8; bank++)
+        offer_fixed(changing_event(ctx_conns[bank], rounds[round]));
+      wait_idle();
+      for (int bank = 0; bank < 8; bank++) begin
+        ctx_read(ctx_conns[bank], round + bank, "directed", prefix, got);
+        if (prefix >= 0 && prefix != accept_log[ctx_conns[bank]].size())
+          fail($sformatf("directed read of connection %0d returned prefix %0d of %0d events at rest",
+                         ctx_conns[bank], prefix, accept_log[ctx_conns[bank]].size()));
+        changes = field_changes(got, last[bank]);
+        for (int f = 0; f < 12; f++)
+          if (changes[f])
+            changed[f]++;
+        last[bank] = got;
+        ctx_status(ctx_conns[bank], word);
+        if (!word[17])
+          fail("CTX_CONN.done fell after the data was read");
+      end
+    end
+    for (int f = 0; f < 12; f++) begin
+      if (changed[f] == 0)
+        fail($sformatf("bench: no directed read saw %s change", field_name[f]));
+      else
+        note($sformatf("%s changed in %0d of %0d directed reads", field_name[f], changed[f], 8 * $size(rounds)));
+    end
+  endtask
+
+  // A read that meets the write-back of its connection. The read request is fixed and the event
+  // is accepted at each edge across it. The event changes both halves of the context.
+  task automatic ctx_meet();
+    ctx_read_t r;
+    context_t  got;
+    event_t    e;
+    int        conn;
+    int        prefix;
+    int        earlier;
+    int        later;
+    int        events;
+    longint    base;
+    earlier = 0;
+    later = 0;
+    ready_mode = READY_HIGH;
+    for (int edge_offset = 4; edge_offset <= 48; edge_offset++) begin
+      wait_idle();
+      conn = ctx_conns[edge_offset % 8];
+      events = accept_log[conn].size();
+      e = changing_event(conn, 13);
+      @(negedge reg_clk);
+      base = cycle;
+      offer_fixed_at(e, base + edge_offset);
+      repeat (5) @(negedge reg_clk);
+      ctx_start(conn, 1'b0, r);
+      ctx_wait(r, 1'b0);
+      ctx_fetch(edge_offset, got);
+      ctx_check(r, got, "meeting", prefix);
+      if (accept_edge[e.tag] != base + edge_offset)
+        fail($sformatf("meeting event accepted at edge %0d, offered for %0d", accept_edge[e.tag], base + edge_offset));
+      if (prefix == events)
+        earlier++;
+      else if (prefix == events + 1)
+        later++;
+    end
+    note($sformatf("reads meeting a write-back: %0d before it, %0d after it", earlier, later));
+    if (earlier == 0 || later == 0)
+      fail("bench: the sweep did not cross the write-back");
+    wait_idle();
+  endtask
+
+  // Reads of a connection while its events are held, parked and woken, started across the burst.
+  task automatic ctx_locked();
+    context_t got;
+    int       ops [5];
+    int       conn;
+    int       prefix;
+    int       locked;
+    int       inside_start;
+    longint   base;
+    ops = '{0, 1, 2, 7, 9};
+    locked = 0;
+    inside_start = ctx_inside;
+    for (int step = 0; step < 32; step++) begin
+      wait_idle();
+      conn = ctx_conns[step % 8];
+      ready_mode = READY_RANDOM;
+      ready_percent = 50;
+      base = cycle;
+      for (int i = 0; i < 6; i++)
+        void'(offer(make_event(conn, ops[rand_below(5)]), base + 3 + i));
+      wait_cycles(step * 5);
+      if (expected[conn].size() >= 2)
+        locked++;
+      ctx_read(conn, step, "locked", prefix, got);
+    end
+    ready_mode = READY_HIGH;
+    wait_idle();
+    note($sformatf("locked: %0d reads started with two or more events of the connection in flight, %0d returned a state between the bounds",
+                   locked, ctx_inside - inside_start));
+    if (locked == 0)
+      fail("bench: no read started while its connection was locked");
+  endtask
+
+  // Every event in one bank at full rate, a read of that bank polled once with its
+  // request first sampled exactly at the deadline, and on odd rounds a second write of another
+  // connection right after the first.
+  task automatic ctx_bound();
+    ctx_read_t   r;
+    ctx_read_t   second;
+    context_t    got;
+    logic [31:0] word;
+    int          conn;
+    int          other;
+    int          prefix;
+    int          ignored;
+    ignored = 0;
+    ops_mode = OPS_WORKLOAD;
+    collide_permille = 0;
+    ready_mode = READY_HIGH;
+    for (int round = 0; round < 24; round++) begin
+      pool.delete();
+      for (int i = 0; i < 48; i++)
+        pool.push_back(conn_of_bank(round % 8));
+      gen_mode = GEN_RANDOM;
+      wait_cycles(150);
+      conn = recent[recent.size() - 1];
+      other = recent[recent.size() - 2];
+      if (other == conn)
+        other = pool[0];
+      ctx_start(conn, 1'b0, r);
+      if (round % 2 == 1)
+        ctx_start(other, 1'b1, second);
+      if (ctx_deadline(r) - reg_period / 2.0 - 0.1 > $realtime)
+        #(ctx_deadline(r) - reg_period / 2.0 - 0.1 - $realtime);
+      ctx_status(-1, word);
+      if (round % 2 == 0 && last_req_time + reg_period / 2.0 - ctx_deadline(r) > 0.01)
+        note($sformatf("deadline poll sampled %0.3f ns after the deadline", last_req_time + reg_period / 2.0 - ctx_deadline(r)));
+      if (int'(word[10:0]) == conn) begin
+        if (round % 2 == 1) begin
+          ignored++;
+          ctx_ignored++;
+        end
+        if (!word[17])
+          fail($sformatf("CTX_CONN.done is 0 in a read sampled %0.2f reg_clk cycles after the write's rp_ack, bank %0d busy",
+                         (last_req_time + reg_period / 2.0 - r.write_ack) / reg_period, round % 8));
+      end else if (round % 2 == 1 && int'(word[10:0]) == other) begin
+        r = second;
+      end else begin
+        fail($sformatf("CTX_CONN reads %h after writes of connections %0d and %0d", word, conn, other));
+      end
+      ctx_wait(r, 1'b0);
+      ctx_fetch(round, got);
+      ctx_check(r, got, "busy bank", prefix);
+      gen_mode = GEN_OFF;
+      wait_idle();
+    end
+    note($sformatf("busy banks: %0d of 12 second writes ignored while a read was pending", ignored));
+  endtask
+
+  // reg_rst_n alone in each core cycle of a CTX_CONN write and of the read behind it.
+  task automatic ctx_reg_reset(input int delay);
+    ctx_read_t r;
+    context_t  got;
+    int        prefix;
+    fork
+      ctx_start(ctx_conns[delay % 8], 1'b0, r);
+      begin
+        wait (rp_req === 1'b1);
+        repeat (delay) @(posedge core_clk);
+        #(rand_below(900) / 1000.0);
+        pulse_resets(1'b0, 1'b1, RESET_NS);
+      end
+    join
+    ctx_wait(r, 1'b1);
+    ctx_fetch(delay, got);
+    ctx_check(r, got, $sformatf("reg_rst_n at cycle %0d", delay), prefix);
+  endtask
+
+  // reg_rst_n while a read on a busy bank is pending, and a CTX_CONN write of another connection
+  // held across the release. The second write is ignored or starts a new read, and conn tells
+  // which one the data belongs to.
+  task automatic ctx_reg_reset_second(input int round);
+    ctx_read_t   r;
+    ctx_read_t   second;
+    context_t    got;
+    logic [31:0] word;
+    int          conn;
+    int          other;
+    int          prefix;
+    pool.delete();
+    for (int i = 0; i < 48; i++)
+      pool.push_back(conn_of_bank(round % 8));
+    ops_mode = OPS_WORKLOAD;
+    collide_permille = 0;
+    ready_mode = READY_HIGH;
+    gen_mode = GEN_RANDOM;
+    wait_cycles(150);
+    conn = recent[recent.size() - 1];
+    other = ctx_conns[(round + 1) % 8];
+    ctx_start(conn, 1'b0, r);
+    fork
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+      begin
+        #1.0;
+        ctx_start(other, 1'b0, second);
+      end
+    join
+    if (!req_at_reg_release)
+      fail("bench: second CTX_CONN write not held at the release of reg_rst_n");
+    ctx_status(-1, word);
+    if (int'(word[10:0]) == conn) begin
+      ctx_ignored++;
+    end else if (int'(word[10:0]) == other) begin
+      r = second;
+    end else begin
+      fail($sformatf("CTX_CONN reads %h after writes of connections %0d and %0d across reg_rst_n", word, conn, other));
+    end
+    ctx_wait(r, 1'b1);
+    ctx_confirm(r, round, "second write across reg_rst_n");
+    gen_mode = GEN_OFF;
+    wait_idle();
+  endtask
+
+  // core_rst_n alone in each core cycle of a CTX_CONN write, of the read, of the polls whose
+  // answers cross back and of the CTX_DATA reads. The read is abandoned unless the write is still
+  // requested at the release, in which case it is performed again and waits for the zeroing.
+  task automatic ctx_core_reset(input int delay);
+    ctx_read_t   r;
+    context_t    got;
+    logic [31:0] word;
+    logic [31:0] data;
+    bit          stop;
+    bit          renewed;
+    int          conn;
+    int          prefix;
+    conn = ctx_conns[delay % 8];
+    stop = 1'b0;
+    fork
+      begin
+        ctx_start(conn, 1'b0, r);
+        while (!stop) begin
+          ctx_status(-1, word);
+          if (word[17] && int'(word[10:0]) == conn && !stop)
+            ctx_confirm(r, delay, "before core_rst_n");
+        end
+      end
+      begin
+        wait (rp_req === 1'b1);
+        repeat (delay) @(posedge core_clk);
+        #(rand_below(900) / 1000.0);
+        pulse_resets(1'b1, 1'b0, RESET_NS);
+        stop = 1'b1;
+      end
+    join
+    renewed = ctx_write_at_core_release;
+    for (int n = 0; n < 8; n++) begin
+      reg_read(ADDR_CTX_DATA + 12'((n + delay) % 8), data);
+      if (data != 32'd0)
+        fail($sformatf("CTX_DATA[%0d] reads %h during zeroing after core_rst_n at cycle %0d", (n + delay) % 8, data, delay));
+    end
+    ctx_status(renewed ? conn : 0, word);
+    if (!renewed && word != 32'd0)
+      fail($sformatf("CTX_CONN reads %h after core_rst_n at cycle %0d of a read", word, delay));
+    if (renewed && !word[16] && !word[17])
+      fail($sformatf("CTX_CONN reads %h during zeroing with a read started after core_rst_n", word));
+    wait_ready();
+    wait_cycles(60);
+    if (renewed) begin
+      ctx_wait(r, 1'b0);
+      ctx_fetch(delay, got);
+      ctx_check(r, got, "renewed after core_rst_n", prefix);
+    end else begin
+      reg_expect(ADDR_CTX_CONN, 32'd0, "CTX_CONN after an abandoned read");
+    end
+  endtask
+
+  // A CTX_CONN write held across the release of each reset, so that the first reg_clk
+  // edge after it sees the request. After a core reset the read waits for the zeroing, and a
+  // second write during the zeroing is ignored.
+  task automatic ctx_after_reset(input int kind, input bit event_at_ready);
+    ctx_read_t   r;
+    ctx_read_t   second;
+    context_t    got;
+    logic [31:0] word;
+    int          conn;
+    int          prefix;
+    conn = ctx_conns[kind + 2 * event_at_ready];
+    fork
+      if (kind == 2)
+        pulse_both(rand_below(3000) / 1000.0);
+      else
+        pulse_resets(kind == 0, kind == 1, RESET_NS);
+      begin
+        #1.0;
+        ctx_start(conn, 1'b0, r);
+      end
+    join
+    if ((kind != 0 && !req_at_reg_release) || (kind != 1 && !req_at_core_release))
+      fail("bench: CTX_CONN write not held at the release");
+    if (event_at_ready)
+      void'(offer(make_event(conn, OP_FOUR), 0));
+    if (kind != 1) begin
+      if (!awaiting_ready)
+        fail("bench: zeroing ended before the read was started");
+      ctx_start(ctx_conns[7], 1'b0, second);
+      ctx_status(conn, word);
+      if (!word[16])
+        fail($sformatf("CTX_CONN reads %h during zeroing", word));
+      if (int'(word[10:0]) == conn)
+        ctx_ignored++;
+    end
+    ctx_wait(r, 1'b1);
+    if (kind != 1) begin
+      reg_read(ADDR_STATUS, word);
+      if (!word[0])
+        fail("CTX_CONN.done rose before STATUS.zeroed");
+    end
+    ctx_fetch(kind, got);
+    ctx_check(r, got, $sformatf("first after reset kind %0d", kind), prefix);
+    if (kind != 1 && !event_at_ready && got != '0)
+      fail("context read after a core reset is not zero");
+    wait_ready();
+    wait_idle();
+  endtask
+
+  task automatic ctx_refill();
+    for (int bank = 0; bank < 8; bank++)
+      offer_fixed(changing_event(ctx_conns[bank], 3));
+    wait_idle();
+  endtask
+
+  task automatic ctx_resets();
+    int span;
+    measure_transfer(span);
+    use_pool(0);
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = 0; i < 4; i++)
+        pool.push_back(conn_of_bank(bank));
+    ops_mode = OPS_WORKLOAD;
+    collide_permille = 50;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    gen_mode = GEN_RANDOM;
+    for (int delay = 0; delay <= span + 12; delay++)
+      ctx_reg_reset(delay);
+    gen_mode = GEN_OFF;
+    drain();
+    ctx_after_reset(1, 1'b0);
+    for (int round = 0; round < 16; round++)
+      ctx_reg_reset_second(round);
+
+    gen_mode = GEN_RANDOM;
+    ready_mode = READY_RANDOM;
+    for (int delay = 0; delay <= span + 40; delay++)
+      ctx_core_reset(delay);
+    gen_mode = GEN_OFF;
+    drain();
+
+    ctx_refill();
+    ctx_after_reset(0, 1'b0);
+    ctx_refill();
+    ctx_after_reset(2, 1'b0);
+    ctx_after_reset(0, 1'b1);
+  endtask
+
+  task automatic test_ctx();
+    logic [31:0] word;
+    ctx_status(0, word);
+    if (word != 32'd0)
+      fail($sformatf("CTX_CONN reads %h after reset", word));
+    for (int n = 0; n < 8; n++)
+      reg_expect(ADDR_CTX_DATA + 12'(n), 32'd0, "CTX_DATA after reset");
+    ctx_fields();
+    ctx_meet();
+    ctx_locked();
+    ctx_bound();
+    ctx_resets();
+    note($sformatf("%0d context reads checked, %0d with events of the connection between the bounds, %0d returned a state strictly between them",
+                   ctx_checked, ctx_spanned, ctx_inside));
+    note($sformatf("%0d second writes ignored, %0d fetches rejected after a core reset among the CTX_DATA reads",
+                   ctx_ignored, ctx_discarded));
+    if (ctx_discarded == 0)
+      fail("bench: no core reset met the CTX_DATA reads");
+    if (ctx_ignored == 0)
+      fail("bench: no second CTX_CONN write met a pending read");
+    check_quiet(-1);
+  endtask
+
+
   // MAIN SEQUENCE
   initial begin
     logic [31:0] word;
@@ -2025,6 +2818,7 @@ module grazer_tb;
       "regs":         test_regs();
       "resets":       test_resets();
       "ops":          test_ops();
+      "ctx":          test_ctx();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
