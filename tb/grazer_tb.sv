@@ -2490,6 +2490,31 @@ module grazer_tb;
       fail("bench: no read started while its connection was locked");
   endtask
 
+  // Two-step events on 48 connections of one bank keep the completion port busy, so that write-backs
+  // hold the bank for long runs once a read has turned urgent.
+  task automatic bank_traffic(input int bank);
+    pool.delete();
+    for (int i = 0; i < 48; i++)
+      pool.push_back(conn_of_bank(bank));
+    op_list = '{int'(OP_TWO)};
+    ops_mode = OPS_LIST;
+    collide_permille = 0;
+    ready_mode = READY_HIGH;
+    gen_mode = GEN_RANDOM;
+  endtask
+
+  task automatic mixed_traffic();
+    pool.delete();
+    for (int bank = 0; bank < 8; bank++)
+      for (int i = 0; i < 4; i++)
+        pool.push_back(conn_of_bank(bank));
+    ops_mode = OPS_WORKLOAD;
+    collide_permille = 50;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    gen_mode = GEN_RANDOM;
+  endtask
+
   // Every event in one bank at full rate, a read of that bank polled once with its
   // request first sampled exactly at the deadline, and on odd rounds a second write of another
   // connection right after the first.
@@ -2503,14 +2528,8 @@ module grazer_tb;
     int          prefix;
     int          ignored;
     ignored = 0;
-    ops_mode = OPS_WORKLOAD;
-    collide_permille = 0;
-    ready_mode = READY_HIGH;
     for (int round = 0; round < 24; round++) begin
-      pool.delete();
-      for (int i = 0; i < 48; i++)
-        pool.push_back(conn_of_bank(round % 8));
-      gen_mode = GEN_RANDOM;
+      bank_traffic(round % 8);
       wait_cycles(150);
       conn = recent[recent.size() - 1];
       other = recent[recent.size() - 2];
@@ -2565,9 +2584,11 @@ module grazer_tb;
     ctx_check(r, got, $sformatf("reg_rst_n at cycle %0d", delay), prefix);
   endtask
 
-  // reg_rst_n while a read on a busy bank is pending, and a CTX_CONN write of another connection
-  // held across the release. The second write is ignored or starts a new read, and conn tells
-  // which one the data belongs to.
+  // reg_rst_n from the acknowledge of a CTX_CONN write on a busy bank, and a write of another
+  // connection held across the release. The second write is ignored or starts a new read, and
+  // conn tells which one the data belongs to.
+  int ignored_across_reset = 0;
+
   task automatic ctx_reg_reset_second(input int round);
     ctx_read_t   r;
     ctx_read_t   second;
@@ -2576,22 +2597,19 @@ module grazer_tb;
     int          conn;
     int          other;
     int          prefix;
-    pool.delete();
-    for (int i = 0; i < 48; i++)
-      pool.push_back(conn_of_bank(round % 8));
-    ops_mode = OPS_WORKLOAD;
-    collide_permille = 0;
-    ready_mode = READY_HIGH;
-    gen_mode = GEN_RANDOM;
+    bank_traffic(round % 8);
     wait_cycles(150);
     conn = recent[recent.size() - 1];
     other = ctx_conns[(round + 1) % 8];
-    ctx_start(conn, 1'b0, r);
     fork
-      pulse_resets(1'b0, 1'b1, RESET_NS);
       begin
-        #1.0;
+        ctx_start(conn, 1'b0, r);
         ctx_start(other, 1'b0, second);
+      end
+      begin
+        wait (rp_req === 1'b1);
+        wait (rp_req === 1'b0);
+        pulse_resets(1'b0, 1'b1, RESET_NS);
       end
     join
     if (!req_at_reg_release)
@@ -2599,6 +2617,7 @@ module grazer_tb;
     ctx_status(-1, word);
     if (int'(word[10:0]) == conn) begin
       ctx_ignored++;
+      ignored_across_reset++;
     end else if (int'(word[10:0]) == other) begin
       r = second;
     end else begin
@@ -2712,6 +2731,45 @@ module grazer_tb;
     wait_idle();
   endtask
 
+  // A read pending through the zeroing when reg_rst_n pulses, and a CTX_CONN write of another
+  // connection held across the release of reg_rst_n, which must be ignored.
+  task automatic ctx_zeroing_reg_reset();
+    ctx_read_t   r;
+    ctx_read_t   second;
+    logic [31:0] word;
+    int          conn;
+    int          other;
+    conn = ctx_conns[4];
+    other = ctx_conns[5];
+    fork
+      pulse_resets(1'b1, 1'b0, RESET_NS);
+      begin
+        #1.0;
+        ctx_start(conn, 1'b0, r);
+      end
+    join
+    fork
+      pulse_resets(1'b0, 1'b1, RESET_NS);
+      begin
+        #1.0;
+        ctx_start(other, 1'b0, second);
+      end
+    join
+    if (!awaiting_ready || !req_at_reg_release)
+      fail("bench: second CTX_CONN write not held across reg_rst_n during the zeroing");
+    ctx_status(conn, word);
+    if (int'(word[10:0]) == conn && word[16]) begin
+      ctx_ignored++;
+      ignored_across_reset++;
+    end else begin
+      fail($sformatf("CTX_CONN reads %h after a write of connection %0d during the pending read of %0d", word, other, conn));
+    end
+    ctx_wait(r, 1'b1);
+    ctx_confirm(r, 3, "pending across reg_rst_n");
+    wait_ready();
+    wait_idle();
+  endtask
+
   task automatic ctx_refill();
     for (int bank = 0; bank < 8; bank++)
       offer_fixed(changing_event(ctx_conns[bank], 3));
@@ -2721,15 +2779,7 @@ module grazer_tb;
   task automatic ctx_resets();
     int span;
     measure_transfer(span);
-    use_pool(0);
-    for (int bank = 0; bank < 8; bank++)
-      for (int i = 0; i < 4; i++)
-        pool.push_back(conn_of_bank(bank));
-    ops_mode = OPS_WORKLOAD;
-    collide_permille = 50;
-    ready_mode = READY_RANDOM;
-    ready_percent = 80;
-    gen_mode = GEN_RANDOM;
+    mixed_traffic();
     for (int delay = 0; delay <= span + 12; delay++)
       ctx_reg_reset(delay);
     gen_mode = GEN_OFF;
@@ -2737,9 +2787,9 @@ module grazer_tb;
     ctx_after_reset(1, 1'b0);
     for (int round = 0; round < 16; round++)
       ctx_reg_reset_second(round);
+    mixed_traffic();
 
-    gen_mode = GEN_RANDOM;
-    ready_mode = READY_RANDOM;
+    mixed_traffic();
     for (int delay = 0; delay <= span + 40; delay++)
       ctx_core_reset(delay);
     gen_mode = GEN_OFF;
@@ -2750,6 +2800,8 @@ module grazer_tb;
     ctx_refill();
     ctx_after_reset(2, 1'b0);
     ctx_after_reset(0, 1'b1);
+    ctx_zeroing_reg_reset();
+    note($sformatf("%0d writes held across reg_rst_n met a pending read and were ignored", ignored_across_reset));
   endtask
 
   task automatic test_ctx();
@@ -2770,6 +2822,8 @@ module grazer_tb;
                    ctx_ignored, ctx_discarded));
     if (ctx_discarded == 0)
       fail("bench: no core reset met the CTX_DATA reads");
+    if (ignored_across_reset == 0)
+      fail("bench: no write held across reg_rst_n met a pending read");
     if (ctx_ignored == 0)
       fail("bench: no second CTX_CONN write met a pending read");
     check_quiet(-1);
