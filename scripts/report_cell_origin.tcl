@@ -103,7 +103,7 @@ set rules [list \
   [list "placement repair, in global placement" {5_1_global} {^rebuffer[0-9]+$} {^(BUF|INV|CKINV)} .*] \
   [list "placement repair, buffers" $repair_stages {^load_slew[0-9]+$} {^(BUF|INV|CKINV)} .*] \
   [list "placement repair, long wires" $repair_stages {^wire[0-9]+$} {^(BUF|INV|CKINV)} .*] \
-  [list "placement repair, tie cells" {5_3_place 6_3_cts 7_1_groute} {_[0-9]+$} {^TIE} .*] \
+  [list "placement repair, tie cells" $repair_stages {_[0-9]+$} {^TIE} .*] \
   [list "setup repair, buffers" $repair_stages {^rebuffer[0-9]+$} {^(BUF|INV|CKINV)} .*] \
   [list "setup repair, rebuilt logic" $repair_stages {^remap[0-9]+$} .* .*] \
   [list "hold repair, SRAM macro inputs" $repair_stages {^hold[0-9]+$} {^(BUF|INV|CKINV|HB)} {^sram$}] \
