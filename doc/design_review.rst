@@ -6,7 +6,7 @@ The plan was reviewed before design work, from the requirements and the plan
 alone, by working concrete cases through it and recomputing its budgets.
 Only faults that a case could show are kept. R1 to R9 come from that review,
 S1 and S2 from a second review of the fixed plan, and D1 from the
-testbench work. C1 to C4 come from a review of the context read (row D1's
+testbench work, as does D3. C1 to C4 come from a review of the context read (row D1's
 fix) before its RTL, from the requirements, the plan, the interface
 document and the change. The fixes are written into the specification (``doc/plan.rst``).
 A finding stays open until the run or check that covers it passes.
@@ -147,7 +147,10 @@ A finding stays open until the run or check that covers it passes.
      - The register port reads a whole context (doc/interface.rst, Context
        read), reviewed in rows C1 to C4.
      - Context read run, mutant survivor 24 of the mutants check
-     - open: until the context read run passes and catches the mutant
+     - closed: the ctx and workload runs read every field, and the
+       inverted ``snd_wnd`` bit of lane 0 (number 25 of the new draw) is
+       caught by the workload run (run signoff-tb2) and fails the ctx run
+       with 20 errors when planted by hand
    * - C1
      - A context read turns urgent on a bank that lanes and write-backs
        have kept busy for 16 cycles, and takes the slot while lanes 1 and 2
@@ -163,7 +166,9 @@ A finding stays open until the run or check that covers it passes.
        only when urgent and is granted only while pending.
      - Workload run with context reads, assertions ``a_ctx_ahead_urgent``
        and ``a_ctx_grant_pending``
-     - open: until the workload run with reads passes
+     - closed: the workload run gives 903 events per 1,000 cycles with and
+       without back-to-back reads (seeds 1 to 5 equal), and no assertion
+       fires (run signoff-tb1)
    * - C2
      - A read under traffic is pending when ``reg_rst_n`` pulses, and a
        CTX_CONN write of another connection in the first ``reg_clk`` cycle
@@ -177,7 +182,11 @@ A finding stays open until the run or check that covers it passes.
        after the eight words to see that done and ``conn`` are unchanged.
      - Context read run, with each reset alone during a read and a start in
        the first cycle after each reset
-     - open: until the run passes
+     - closed: the ctx run passes, and its four-step check rejected 19
+       fetches that a core reset had cut (run signoff-tb1). A write held
+       across a ``reg_rst_n`` release meets a pending read only while the
+       read waits for zeroing, so that case shows in ``conn`` and busy
+       alone
    * - C3
      - An INIT event on connection 5 is delivered, a core reset follows,
        and a read of connection 5 after zeroing returns zeros. The draft's
@@ -187,7 +196,7 @@ A finding stays open until the run or check that covers it passes.
      - The rules count only events accepted since the last core reset, and
        the core reset row of Where requests meet names CTX_CONN.
      - Context read run, reset cases
-     - open: until the run passes
+     - closed: ctx run passes (run signoff-tb1)
    * - C4
      - The draft bounds done at 40 cycles from the CTX_CONN write's
        performance, which no port shows. Judged from ``rp_ack`` and a later
@@ -199,7 +208,8 @@ A finding stays open until the run or check that covers it passes.
        the 38 cycles behind it. A directed case saturates one bank so that
        the urgent path is taken.
      - Context read run, saturated bank case
-     - open: until the run passes
+     - closed: the ctx run polls a saturated bank exactly 7 ``reg_clk``
+       cycles after the write's ``rp_ack`` and passes (run signoff-tb1)
    * - D2
      - Two mutants change nothing that a port can show within the
        specification. Without ``!rst_n`` in the ingress gate enable only
@@ -211,6 +221,16 @@ A finding stays open until the run or check that covers it passes.
      - None. The specification does not make these states visible.
      - Mutant survivors 7 and 13 of the mutants check
      - open: kept as survivors
+   * - D3
+     - A mutant holds the ``a != b`` term of ``after`` at 1 where lane 1
+       compares the acknowledgment with ``snd_nxt``. When the two are equal
+       the lane then writes ``snd_nxt`` with its own value, which changes
+       no state, so no run can fail. The mutants check could not prove it
+       within its time and keeps it as a survivor.
+     - Low
+     - None. The mutant is equivalent where it is placed.
+     - Mutant survivor 18 of the mutants check
+     - open: kept as a survivor
 
 Lesser remarks adopted:
 

@@ -941,6 +941,11 @@ scoreboard follows the reference model. Its runs are:
        access in the first cycle after each reset.
    * - ops
      - Every micro-operation and opcode row against the reference model.
+   * - ctx
+     - Context reads of every field after known updates, of locked and
+       parked connections, against write-backs at every edge, on a
+       saturated bank, with a second start, and across each reset. The
+       workload run also reads contexts back to back while it measures.
 
 Each finding of the design review has a run or an assertion, listed in
 ``doc/design_review.rst``.
