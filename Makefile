@@ -156,33 +156,124 @@ $(BUILD_DIR)/clocks.png: $(BUILD_DIR)/8_final.gds scripts/picture.tcl
 	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture_clocks.log scripts/picture.tcl
 
 # HAND-OFF VIEWS
-# The views of doc/integration.rst (Hand-off section) from the final layout:
-# GDS, netlist, constraints, abstract, a timing model for each corner and
-# mode, parasitics, pin order, clock wire by layer, the scan chains and the
-# fresh-versus-aged table of a full sign-off run (SIGNOFF_REPORT, written by
-# make signoff). Each timing model is written in a session of its own.
+# The views that need no sign-off report go into VIEWS_DIR: the abstract, the
+# pin order, the parasitics, a timing model for each corner and age in the
+# functional mode (one session each), and the constraints of each mode with
+# the port budgets written as figures. Those figures are the clock arrivals of
+# one timer session for each mode and corner, SDC_JOBS at a time.
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEW_SESSIONS := slow:func_aged slow:func_fresh fast:func_aged fast:func_fresh
+SDC_MODES := func_aged func_fresh shift_aged shift_fresh
+SDC_CORNERS := SS TT FF
+SDC_JOBS ?= 4
+TIMER_RUN = openroad -exit -no_init -no_splash -threads 1
+VIEWS_SCRIPTS := flow/views.tcl scripts/sdc_timing.tcl scripts/write_sdc.py $(SDC)
+
+.PHONY: views views-check views-check-test sdc-check sdc-check-test handoff
+views: $(VIEWS_DIR)/views.done
+
+$(VIEWS_DIR)/views.done: $(BUILD_DIR)/8_final.gds $(VIEWS_SCRIPTS)
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/arrivals
+	for view in $(VIEW_SESSIONS); do \
+	  VIEW_CORNER=$${view%%:*} SIGNOFF_MODE=$${view#*:} VIEWS_DIR=$(VIEWS_DIR) \
+	    $(call layout_run,flow/views.tcl,$(VIEWS_DIR)/logs/views_$${view%%:*}_$${view#*:}.log) > /dev/null || exit 1; \
+	done
+	for mode in $(SDC_MODES); do for corner in $(SDC_CORNERS); do echo $$mode $$corner; done; done \
+	  | xargs -P $(SDC_JOBS) -n 2 sh -c 'DEF=$(BUILD_DIR)/8_final.def SPEF=$(VIEWS_DIR)/grazer.spef MODE=$$0 CORNER=$$1 \
+	      SDC=$(SDC) STANDALONE=0 RESULT=$(VIEWS_DIR)/arrivals/flow_$$0_$$1.txt \
+	      $(TIMER_RUN) -log $(VIEWS_DIR)/logs/flow_$$0_$$1.log scripts/sdc_timing.tcl > /dev/null'
+	python3 scripts/write_sdc.py $(SDC) $(VIEWS_DIR)/arrivals $(VIEWS_DIR) $(BUILD_DIR)/8_final.def
+	touch $@
+
+# COMMITTED VIEWS
+# views/ keeps the abstract, the timing models and the pin order of the
+# layout under sign-off, and signoff's rebuilt check compares them with
+# VIEWS_DIR.
+.PHONY: views-update
+views-update: views
+	cp $(VIEWS_DIR)/grazer.lef $(VIEWS_DIR)/grazer.pins $(VIEWS_DIR)/grazer_SS_aged.lib $(VIEWS_DIR)/grazer_SS_fresh.lib \
+	  $(VIEWS_DIR)/grazer_FF_aged.lib $(VIEWS_DIR)/grazer_FF_fresh.lib views/
+
+# TIMING MODEL CHECK
+# Each model is read under a wrapper that drives and captures every port from
+# flops, and the same wrapper is timed flat around the routed netlist with
+# its parasitics. Every functional data port must time within 2 ps in both,
+# or have a line in scripts/views_reasons.txt. views-check-test moves one
+# setup arc of the slow aged model by 10 ps and passes only if the check
+# fails on that port.
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)/check
+VIEWS_CHECK_RUN = $(call layout_run,scripts/views_check.tcl,$(VIEWS_CHECK_DIR)/$(1).log) > /dev/null
+
+views-check: views
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	python3 scripts/views_wrapper.py $(VIEWS_DIR)/grazer.pins $(VIEWS_DIR)/grazer_SS_aged.lib \
+	  $(VIEWS_CHECK_DIR)/wrapper.v $(VIEWS_DIR)/grazer.spef $(VIEWS_CHECK_DIR)/wrapper.spef
+	for view in $(VIEW_SESSIONS); do \
+	  corner=$${view%%:*}; mode=$${view#*:}; tag=$$(echo $$corner | sed 's/slow/SS/; s/fast/FF/')_$${mode#func_}; \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v MODEL=$(VIEWS_DIR)/grazer_$$tag.lib \
+	    RESULT=$(VIEWS_CHECK_DIR)/model_$$tag.txt $(call VIEWS_CHECK_RUN,model_$$tag) || exit 1; \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v NETLIST=$(BUILD_DIR)/8_final.v \
+	    SPEF=$(VIEWS_CHECK_DIR)/wrapper.spef RESULT=$(VIEWS_CHECK_DIR)/flat_$$tag.txt $(call VIEWS_CHECK_RUN,flat_$$tag) || exit 1; \
+	done
+	python3 scripts/views_compare.py scripts/views_reasons.txt $(VIEWS_CHECK_DIR)/arcs.rst \
+	  $(foreach tag,SS_aged SS_fresh FF_aged FF_fresh,$(VIEWS_CHECK_DIR)/model_$(tag).txt $(VIEWS_CHECK_DIR)/flat_$(tag).txt)
+
+views-check-test: views-check
+	python3 tests/cases/shift_model_arc.py $(VIEWS_DIR)/grazer_SS_aged.lib $(VIEWS_CHECK_DIR)/shifted.lib 'ev_data[5]' 10
+	VIEW_CORNER=slow VIEW_MODE=func_aged WRAPPER=$(VIEWS_CHECK_DIR)/wrapper.v MODEL=$(VIEWS_CHECK_DIR)/shifted.lib \
+	  RESULT=$(VIEWS_CHECK_DIR)/model_shifted.txt $(call VIEWS_CHECK_RUN,model_shifted)
+	! python3 scripts/views_compare.py scripts/views_reasons.txt $(VIEWS_CHECK_DIR)/arcs_shifted.rst \
+	  $(VIEWS_CHECK_DIR)/model_shifted.txt $(VIEWS_CHECK_DIR)/flat_SS_aged.txt > $(VIEWS_CHECK_DIR)/shifted.log
+	grep -q '^FAIL SS func_aged input setup u_grazer/ev_data\[5\]' $(VIEWS_CHECK_DIR)/shifted.log
+
+# WRITTEN CONSTRAINTS CHECK
+# Each written SDC is read in a plain timer session, without the sign-off
+# helper, and must give the worst slack of the flow's SDC in the same mode
+# and corner within 1 ps, over all paths and over the port paths.
+# sdc-check-test moves the core_clk arrival of one case by 5 ps and passes
+# only if the check fails there.
+SDC_CHECK_CORNERS ?= SS FF
+SDC_CHECK_DIR ?= $(VIEWS_DIR)/sdc-check
+sdc_session = DEF=$(BUILD_DIR)/8_final.def SPEF=$(VIEWS_DIR)/grazer.spef MODE=$(1) CORNER=$(2) SDC=$(3) STANDALONE=1 \
+  RESULT=$(4) $(TIMER_RUN) -log $(4:.txt=.log) scripts/sdc_timing.tcl > /dev/null
+
+sdc-check: views
+	@mkdir -p $(SDC_CHECK_DIR)
+	for mode in $(SDC_MODES); do for corner in $(SDC_CHECK_CORNERS); do echo $$mode $$corner; done; done \
+	  | xargs -P $(SDC_JOBS) -n 2 sh -c '$(call sdc_session,$$0,$$1,$(VIEWS_DIR)/grazer_$${0%_*}.sdc,$(SDC_CHECK_DIR)/written_$$0_$$1.txt)'
+	python3 scripts/sdc_compare.py $(SDC_CHECK_DIR)/sdc.rst \
+	  $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),\
+	    $(VIEWS_DIR)/arrivals/flow_$(mode)_$(corner).txt $(SDC_CHECK_DIR)/written_$(mode)_$(corner).txt))
+
+sdc-check-test: views
+	@mkdir -p $(SDC_CHECK_DIR)
+	python3 tests/cases/move_arrival.py $(VIEWS_DIR)/grazer_func.sdc $(SDC_CHECK_DIR)/moved.sdc 5
+	$(call sdc_session,func_aged,SS,$(SDC_CHECK_DIR)/moved.sdc,$(SDC_CHECK_DIR)/moved_func_aged_SS.txt)
+	! python3 scripts/sdc_compare.py $(SDC_CHECK_DIR)/moved.rst $(VIEWS_DIR)/arrivals/flow_func_aged_SS.txt \
+	  $(SDC_CHECK_DIR)/moved_func_aged_SS.txt > $(SDC_CHECK_DIR)/moved.log
+	grep -qE '^FAIL func_aged SS (setup|hold) ports' $(SDC_CHECK_DIR)/moved.log
+
+# HAND-OFF
+# The views above with the GDS, the netlist, the clock wire by layer, the scan
+# chains and the fresh-versus-aged table of a full sign-off run
+# (SIGNOFF_REPORT, written by make signoff), in HANDOFF_DIR.
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_REPORT ?= build/signoff/grazer/report.json
-HANDOFF_VIEWS := slow:func_aged slow:func_fresh fast:func_aged fast:func_fresh
 
-.PHONY: handoff
-handoff: $(BUILD_DIR)/8_final.gds
+handoff: views
 	test -f $(SIGNOFF_REPORT) || { echo "handoff: no sign-off report $(SIGNOFF_REPORT)"; exit 1; }
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
-	for view in $(HANDOFF_VIEWS); do \
-	  VIEW_CORNER=$${view%%:*} SIGNOFF_MODE=$${view#*:} VIEWS_DIR=$(HANDOFF_DIR) \
-	    $(call layout_run,flow/views.tcl,$(HANDOFF_DIR)/logs/views_$${view%%:*}_$${view#*:}.log) > /dev/null || exit 1; \
-	done
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(VIEWS_DIR)/grazer.lef $(VIEWS_DIR)/grazer.pins $(VIEWS_DIR)/grazer.spef $(VIEWS_DIR)/*.lib \
+	  $(VIEWS_DIR)/grazer_func.sdc $(VIEWS_DIR)/grazer_shift.sdc $(HANDOFF_DIR)/
 	cp $(BUILD_DIR)/8_final.gds $(HANDOFF_DIR)/grazer.gds
 	cp $(BUILD_DIR)/8_final.v $(HANDOFF_DIR)/grazer.v
-	cp flow/grazer.sdc $(HANDOFF_DIR)/grazer.sdc
 	$(MAKE) clock-layers scan-sim
 	sed -n '/^clock     kind/,/^CLOCK LAYERS/p' $(CHECKS_DIR)/clock_layers.log > $(HANDOFF_DIR)/clock_wire_by_layer.txt
 	grep -q '^CLOCK LAYERS PASSED' $(HANDOFF_DIR)/clock_wire_by_layer.txt
 	grep -E '^(chain|SCAN SHIFT)' $(CHECKS_DIR)/scan/scan_shift.log > $(HANDOFF_DIR)/scan_chains.txt
 	grep -q '^SCAN SHIFT PASS' $(HANDOFF_DIR)/scan_chains.txt
 	python3 scripts/fresh_vs_aged.py $(SIGNOFF_REPORT) "$(SIGNOFF_REPORT)" > $(HANDOFF_DIR)/fresh_vs_aged.rst
-	cd $(HANDOFF_DIR) && sha256sum grazer.* *.lib *.txt *.rst > SHA256SUMS
+	cd $(HANDOFF_DIR) && sha256sum grazer* *.lib *.txt *.rst > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
 # FLOORPLAN AND SCAN CHECK
@@ -266,6 +357,10 @@ ci: docs bench check-test early route flow-result final equiv own-checks-test
 
 # The own checks run after sign-off whatever its verdict, and either failure
 # fails the target.
-signoff: final
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/grazer || status=1; \
-	  $(MAKE) own-checks || status=1; exit $$status
+# The committed views are compared with those of VIEWS_DIR (signoff's
+# rebuilt check), so they are built first. The hand-off follows, since its
+# fresh-versus-aged table reads the run's report.
+signoff: final views
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD_DIR) -D views=$(VIEWS_DIR) --out build/signoff/grazer || status=1; \
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) handoff SIGNOFF_REPORT=build/signoff/grazer/report.json || status=1; exit $$status
