@@ -73,14 +73,14 @@ def main():
             table.append(f"  {mode} {{")
             for corner in CORNERS:
                 arrivals = read_arrivals(directory, mode, corner)
-                figures = " ".join(f"{clock} {{{early:.1f} {late:.1f}}}"
+                figures = " ".join(f"{clock} {{{early:.2f} {late:.2f}}}"
                                    for clock, (early, late, pin) in sorted(arrivals.items()))
                 pins.update(f"{clock} at {pin}" for clock, (early, late, pin) in arrivals.items())
                 table.append(f"    {corner} {{{figures}}}")
             table.append("  }")
         head = [
             f"# Written by scripts/write_sdc.py (make views) from {flow_sdc} and the clock",
-            f"# arrivals of {run}, for the {name} modes.",
+            f"# arrivals of {run}, for the {dict(func='functional', shift='shift')[name]} modes.",
             "",
             "# AGE AND CORNER",
             "# grazer_age (aged or fresh) and grazer_corner (SS, TT or FF) are read as Tcl",
