@@ -315,7 +315,7 @@ model:
 
 docs:
 	mkdir -p build/docs
-	for file in README.rst doc/*.rst model/README.rst tools/README.rst; do \
+	for file in README.rst doc/*.rst model/README.rst tools/README.rst views/README.rst; do \
 	  python3 -m docutils --halt=warning $$file build/docs/$$(basename $$file .rst).html || exit 1; \
 	done
 
@@ -350,7 +350,7 @@ reset-sim-test:
 	grep '^RESET FOUR-STATE FAIL' $(RESET_SIM_DIR)/fault.log
 
 # OWN CHECKS ON THE FINAL LAYOUT
-own-checks: final check scan-sim slvt-share clock-layers clock-spacing clock-report reset-sim
+own-checks: final check scan-sim slvt-share clock-layers clock-spacing clock-report reset-sim views-check sdc-check
 own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test clock-spacing-test clock-report-test reset-sim-test flow-result-test
 
 ci: docs bench check-test early route flow-result final equiv own-checks-test
