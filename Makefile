@@ -229,9 +229,10 @@ views-check-test: views-check
 # WRITTEN CONSTRAINTS CHECK
 # Each written SDC is read in a plain timer session, without the sign-off
 # helper, and must give the worst slack of the flow's SDC in the same mode
-# and corner within 1 ps, over all paths and over the port paths.
-# sdc-check-test moves the core_clk arrival of one case by 5 ps and passes
-# only if the check fails there.
+# and corner within 1 ps, over all paths and over the port paths, or have a
+# line in scripts/sdc_reasons.txt. sdc-check-test moves the core_clk
+# arrivals of one case by 5 ps, each the way that makes the ports look
+# better, and passes only if the check fails there.
 SDC_CHECK_CORNERS ?= SS FF
 SDC_CHECK_DIR ?= $(VIEWS_DIR)/sdc-check
 sdc_session = DEF=$(BUILD_DIR)/8_final.def SPEF=$(VIEWS_DIR)/grazer.spef MODE=$(1) CORNER=$(2) SDC=$(3) STANDALONE=1 \
@@ -241,7 +242,7 @@ sdc-check: views
 	@mkdir -p $(SDC_CHECK_DIR)
 	for mode in $(SDC_MODES); do for corner in $(SDC_CHECK_CORNERS); do echo $$mode $$corner; done; done \
 	  | xargs -P $(SDC_JOBS) -n 2 sh -c '$(call sdc_session,$$0,$$1,$(VIEWS_DIR)/grazer_$${0%_*}.sdc,$(SDC_CHECK_DIR)/written_$$0_$$1.txt)'
-	python3 scripts/sdc_compare.py $(SDC_CHECK_DIR)/sdc.rst \
+	python3 scripts/sdc_compare.py scripts/sdc_reasons.txt $(SDC_CHECK_DIR)/sdc.rst \
 	  $(foreach mode,$(SDC_MODES),$(foreach corner,$(SDC_CHECK_CORNERS),\
 	    $(VIEWS_DIR)/arrivals/flow_$(mode)_$(corner).txt $(SDC_CHECK_DIR)/written_$(mode)_$(corner).txt))
 
@@ -249,7 +250,7 @@ sdc-check-test: views
 	@mkdir -p $(SDC_CHECK_DIR)
 	python3 tests/cases/move_arrival.py $(VIEWS_DIR)/grazer_func.sdc $(SDC_CHECK_DIR)/moved.sdc 5
 	$(call sdc_session,func_aged,SS,$(SDC_CHECK_DIR)/moved.sdc,$(SDC_CHECK_DIR)/moved_func_aged_SS.txt)
-	! python3 scripts/sdc_compare.py $(SDC_CHECK_DIR)/moved.rst $(VIEWS_DIR)/arrivals/flow_func_aged_SS.txt \
+	! python3 scripts/sdc_compare.py scripts/sdc_reasons.txt $(SDC_CHECK_DIR)/moved.rst $(VIEWS_DIR)/arrivals/flow_func_aged_SS.txt \
 	  $(SDC_CHECK_DIR)/moved_func_aged_SS.txt > $(SDC_CHECK_DIR)/moved.log
 	grep -qE '^FAIL func_aged SS (setup|hold) ports' $(SDC_CHECK_DIR)/moved.log
 

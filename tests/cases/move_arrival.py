@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
-"""Copy a written SDC with the late core_clk arrival of its first SS row moved.
+"""Copy a written SDC with the core_clk arrivals of its first SS row moved.
 
 Usage: move_arrival.py SDC OUT PS
+
+The early arrival moves later and the late one earlier, by PS each, which
+makes every port path of that row look better than it is.
 """
 
 import re
@@ -12,11 +15,12 @@ def main():
     if len(sys.argv) != 4:
         raise SystemExit("usage: move_arrival.py SDC OUT PS")
     text = open(sys.argv[1]).read()
-    pattern = r"(    SS \{core_clk \{[-0-9.]+ )([-0-9.]+)\}"
+    shift = float(sys.argv[3])
+    pattern = r"(    SS \{core_clk \{)([-0-9.]+) ([-0-9.]+)\}"
     if not re.search(pattern, text):
         raise SystemExit(f"move_arrival: no SS row in {sys.argv[1]}")
-    text = re.sub(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) + float(sys.argv[3]):.1f}}}",
-                  text, count=1)
+    text = re.sub(pattern, lambda match: f"{match.group(1)}{float(match.group(2)) + shift:.2f} "
+                  f"{float(match.group(3)) - shift:.2f}}}", text, count=1)
     open(sys.argv[2], "w").write(text)
 
 
