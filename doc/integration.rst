@@ -8,18 +8,21 @@ has no connection to the other instance. Its behaviour at the ports is in the
 interface document (``doc/interface.rst``) and its design in the
 specification (``doc/plan.rst``).
 
-Sizes below are estimates until the outline is frozen after the first
-synthesis. The frozen figures and the runs that made them are in ``runs/``
-and the README.
+The figures below are those of layout 8 (the flow of commit 599ddd0) and of
+its full sign-off run full-8, and each names the run or target that made
+it. They will be refreshed when a new layout replaces layout 8.
 
 
 Outline and placement
 =====================
 
-The block is an L in a 1.25:1 bounding box of about 312 x 250 um. The
-north-east corner, 40% of the width by 45% of the height (about 125 x 112 um),
-is notched out and reserved for the crypto engine. The block has no cells,
-wires, pins or power straps in the notch.
+The outline is frozen. The block is an L in a bounding box of
+313.632 x 250.560 um with its origin at the south-west corner. The north-east
+corner, from x = 188.190 um to the east edge and from y = 137.835 um to the
+north edge (125.442 x 112.725 um, 40% of the width by 45% of the height), is
+notched out and reserved for the crypto engine. The figures are those of the
+floorplan DEF of layout 8 (``2_floorplan.def``, ``DIEAREA`` and the notch's
+blockages). The block has no cells, wires, pins or power straps in the notch.
 
 - The block uses M1 to M7 for its signals and M8 and M9 for its power mesh
   over the whole L, so the chip routes nothing over the L.
@@ -50,10 +53,15 @@ Pins
        ``scan_out[15:0]``
      - M5 and M7
 
-The block has 377 signal pins. The exact pin order and positions are in the
-pin order file and the LEF of the hand-off. The result pins lie over SRAM
-macros, whose own obstructions stop at M4, and are reached from the south on
-their own layer.
+The block has 377 signal pins on layout 8: 134 on the west edge (67 on M4
+and 67 on M6, from y = 94.9 to 238.5 um), 130 on the south edge (65 on M5
+and 65 on M7, from x = 147.9 to 234.6 um) and 113 on the north edge of the
+west leg (57 on M5 and 56 on M7, from x = 2.0 to 37.7 um). The clocks and
+resets sit together on the west edge at y = 166.2 to 169.4 um. The pin order
+with every pin's edge, layer and position is ``views/grazer.pins``, and the
+shapes are in ``views/grazer.lef``. The result pins lie over SRAM macros,
+whose own obstructions stop at M4, and are reached from the south on their
+own layer.
 
 
 Clocks
@@ -77,14 +85,67 @@ Clocks
      - 100 MHz
      - The chip's register bus clock, asynchronous to ``core_clk``
 
-The port budgets are taken at the block's pins against the clock at the
-block's clock pin: 360 ps input and output delay on ``ev_*``, 410 ps on
-``res_*``, 2.0 ns on ``rp_*``, and 40% of the shift period on the scan ports.
-The block's own insertion delay is in its Liberty model, and the chip's clock
-tree must balance it against the classifier and the notification block.
-Every clock pin expects a transition of at most 60 ps. The SDC models every
-input as driven by ``BUFx4_ASAP7_75t_R`` and every output as loaded with
-10 fF.
+The port budgets are taken at the block's pins: 360 ps input and output
+delay on ``ev_*``, 410 ps on ``res_*``, 2.0 ns on ``rp_*``, and 40% of the
+shift period on the scan ports. They count from the clock's arrival at the
+block's registers rather than at its clock pin, so the chip's clock tree must
+bring the classifier's and the notification block's clocks to that arrival.
+The block's own constraints model every input as driven by
+``BUFx4_ASAP7_75t_R`` and every output as loaded with 10 fF. Every clock pin
+expects a transition of at most 60 ps.
+
+Insertion delay
+---------------
+
+The insertion delay from each clock pin to the block's sinks in
+``func_aged`` is given below in ps (minimum, mean and maximum). It comes from
+``make clock-report`` on layout 8 (``runs/excerpts/clock-report-layout-8.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 22 22 22
+
+   * - Clock
+     - Sinks
+     - Count
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - registers
+     - 20,317
+     - 226.5, 424.8, 459.3
+     - 169.4, 312.2, 336.5
+     - 137.1, 248.5, 269.7
+   * - ``core_clk``
+     - SRAM macros
+     - 20
+     - 226.5, 324.6, 377.3
+     - 169.4, 241.0, 278.6
+     - 137.1, 193.5, 222.8
+   * - ``reg_clk``
+     - registers
+     - 72
+     - 134.0, 165.3, 166.3
+     - 96.3, 118.2, 121.2
+     - 75.8, 92.7, 96.6
+
+For balancing, the top should take the mean arrival that the port budgets
+count from. Sign-off run full-8 measured it midway between the early and the
+late arrival at the registers, leaving out clock gates and macros. It is
+401.4 ps at SS, 298.8 ps at TT and 241.1 ps at FF for ``core_clk``, and
+153.4, 111.0 and 88.0 ps for ``reg_clk`` (aged). The fresh figures are 1.5 to
+7.4 ps lower.
+
+Hold margin
+-----------
+
+The flow repairs hold to a margin of 5 ps at both corners, and run full-8
+found at least +9.1 ps of hold slack in every mode and corner (the least is
+``func_aged`` at FF). The block keeps this slack for the top level, where
+flat timing sees the block's paths with the chip's own clock arrival and
+parasitics at the block's pins. The top must not spend it on paths of its
+own.
 
 
 Resets
@@ -92,8 +153,9 @@ Resets
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and asserted asynchronously.
 The block synchronizes them itself, so the chip's reset controller needs no
-synchronizer for them. Each reset must be asserted for at least the minimum
-length given in the specification (Resets), alone or together with the other.
+synchronizer for them. Each reset must be asserted for at least 8 ns (two
+``reg_clk`` periods), alone or together with the other, at any phase of
+either clock, as the specification derives under Resets.
 The two may be asserted and released in any order and at any phase of either
 clock, so no sequencing between them is needed.
 
@@ -124,8 +186,38 @@ flip-chip bumps over the block.
   measured from these feed points down. The drop in the package and above the
   bumps is outside this budget and must be held by the chip's own budget.
 - The macros are budgeted at 1.5 mW per 256x128 and 0.5 mW per 256x32, 28 mW
-  in all. The block's total power comes from the sign-off power analysis of
-  the workload run and is reported in the README.
+  in all, for the IR drop budget.
+
+Sign-off run full-8 gives the power at SS (0.63 V, ``func_aged``) from the
+activity of the testbench's workload run. Both rails carry the same current.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 20 30
+
+   * - Rail
+     - Power
+     - Current
+     - Static IR drop
+     - Feed points
+   * - VDD
+     - 120.1 mW
+     - 190.7 mA
+     - 9.22 mV (1.46%)
+     - 29 bumps, 111 points on M9
+   * - VSS
+     - 120.1 mW
+     - 190.7 mA
+     - 13.9 mV (2.21%)
+     - 26 bumps, 96 points on M9
+
+The power splits into 91.4 mW in the SRAM macros' Liberty views, 6.8 mW of
+clock, 11.2 mW of sequential and 10.7 mW of combinational logic, and includes
+4.6 mW of leakage. The feed points are listed in ``signoff/grazer.toml``
+(``[power]``), three on each M9 strap under each bump pad, with VDD bumps at
+(12.5 + 50 *i*, 12.5 + 50 *j*) um and VSS bumps at (37.5 + 50 *i*,
+37.5 + 50 *j*) um, and none over the notch. The worst VSS drop lies at the
+parking pointer macro ``u_park.u_next_0`` (55.9, 20.8 um).
 
 The bump pitch and registration are assumptions of this block's integration.
 ASAP7's M9 is thin, and a coarser array leaves too few feed points for the
@@ -151,19 +243,173 @@ Scan
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - Heads and tails of the 16 chains
 
-The block has full scan in 16 chains of about 1,010 flops each (estimate),
-shifted at up to 100 MHz on both clocks. The ``reg_clk`` flops sit in one
+The block has full scan in 16 chains, shifted at up to 100 MHz on both
+clocks. On layout 8 they hold 20,357 scan flops: chains 0 to 14 have 1,352
+or 1,353 flops each and chain 15 has 66 (``make scan-sim``, hand-off of
+layout 8). The ``reg_clk`` flops sit in one
 chain behind a lockup latch, so in shift both clocks must be driven in
 phase from the tester's shift clock.
 The chain lengths and order are in the scan report of the hand-off. The SRAMs
 are not on the chains.
 
 
+Timing models
+=============
+
+The four timing models (``views/grazer_SS_aged.lib``,
+``grazer_SS_fresh.lib``, ``grazer_FF_aged.lib`` and ``grazer_FF_fresh.lib``)
+describe the block in the functional mode, one corner and age each. Each is
+written in a session with only its corner loaded, from the block's own
+constraints less ``set_driving_cell`` and ``set_load``, so that no port driver
+or load of the block's own enters the arcs. Every arc is a table over the
+transition at the pin and, for outputs, the load, so the top times its own
+drivers and loads into them.
+
+The models carry the block's derates in two different ways, and the top must
+add exactly what is missing:
+
+- The setup and hold tables of the inputs carry the block's derates, OCV and
+  aging included. In the aged models these are the aged derates (1.1235 on
+  data cells, 1.092 on clock cells, 1.177 on the SRAMs, early 0.95). The top
+  applies no ``-cell_check`` derate to the block, or the aging counts twice.
+- The delay tables from the clock pins to the outputs carry no derate. They
+  are the same in the aged and the fresh model.
+  On the block's instance the top applies ``set_timing_derate -early
+  -cell_delay 0.95``, and ``set_timing_derate -late -cell_delay`` of 1.05 in a
+  fresh analysis and 1.1235 in an aged one.
+
+The aged late figure is the data cells' aging on the whole arc. The arc
+runs through the block's clock tree, which the block ages at only 1.092, so
+the model was 3 to 19 ps pessimistic on the late side of an aged output on
+layout 8 and never optimistic. No aging credit is taken on the early side, as in the
+block's own sign-off, so aged hold uses the fresh early derate.
+
+Left without the early derate, the aged SS model's ``core_clk`` outputs
+came out 25 to 36 ps later on the early side than in flat timing (views
+check on layout 8), which a top level would read as that much more hold
+slack than it has.
+
+Check against flat timing
+-------------------------
+
+``make views-check`` reads each model under a wrapper that drives and
+captures every port from its own flop (``scripts/views_wrapper.py``, written
+from the pin order), with the derates above. It then times the same wrapper
+flat around the routed netlist and its parasitics, and compares the worst
+late and early slack of every functional data port (``ev_*``, ``res_*`` and
+``rp_*``). A difference of more than 2 ps fails unless
+``scripts/views_reasons.txt`` gives its reason and range, and
+``make views-check-test`` sees it fail on a model with one setup arc moved by
+10 ps. The reset and test ports are not compared, because the block bounds
+the resets by exceptions that a model does not carry and holds the test ports
+constant in the functional mode.
+
+On layout 8 every port agreed within 1.3 ps, except the aged late output
+arcs, whose reason is above. The largest difference of each kind over all
+functional data ports, model slack less flat slack in ps, was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Arc
+     - SS aged
+     - SS fresh
+     - FF aged
+     - FF fresh
+   * - Input setup
+     - -0.83
+     - -0.68
+     - -1.23
+     - -1.06
+   * - Input hold
+     - +0.54
+     - +0.55
+     - +0.87
+     - +0.87
+   * - Clock to output, late
+     - -18.21
+     - -0.61
+     - -12.72
+     - -0.47
+   * - Clock to output, early
+     - -0.21
+     - -0.21
+     - -0.24
+     - -0.24
+
+The full table, with one compared arc of each kind and clock for every
+model, is ``runs/excerpts/views-check-layout-8.rst``.
+
+Fresh and aged timing
+---------------------
+
+Sign-off run full-8 gave the slacks below (``scripts/fresh_vs_aged.py``, in
+ps, with the mean ``core_clk`` arrival at the registers). Aging costs 36 ps of
+setup at SS and 10 ps of hold at SS, and less than 1 ps of hold at FF.
+
+.. include:: fresh_vs_aged_full-8.rst
+
+
+Constraints
+===========
+
+``grazer_func.sdc`` and ``grazer_shift.sdc`` are the block's constraints for
+the functional and the shift modes. They are written by ``make views`` from
+``flow/grazer.sdc`` and read in a plain OpenROAD session, without the
+sign-off command. Each needs two Tcl variables or environment variables:
+``grazer_age`` (``aged`` or ``fresh``) and ``grazer_corner`` (``SS``, ``TT``
+or ``FF``).
+
+The flow's own ``flow/grazer.sdc`` counts each port budget from the clock
+arrival at one register, which the sign-off command's helper picks once the
+tree is built. The written files replace that register by its arrival as a
+figure, for each mode, age and corner of layout 8:
+
+- The register is the one whose arrival lies nearest the clock's mean
+  arrival at the block's registers, the SRAM macros left out. Its
+  early and late arrival of the rising edge, with the tree propagated and
+  the block's derates, are listed at the top of each file.
+- A max input delay is the budget plus the late arrival, and a min input
+  delay the early arrival. A max output delay is the budget less the early
+  arrival, and a min output delay the late arrival taken negative. This is
+  how the timer reads a budget against that register.
+- In ``func_aged`` at SS, for example, ``core_clk`` arrives at 365.5 ps
+  early and 439.3 ps late, so the events' max input delay is 799.3 ps and
+  the results' max output delay is 44.5 ps. ``reg_clk`` arrives at 138.8
+  and 170.1 ps.
+
+The clocks are propagated only where ``clock_tree_built`` is set to 1, as
+in the flow after the clock tree. The figures hold for layout 8, and
+``make views`` writes them again from each new layout.
+
+``make sdc-check`` reads each written file in a plain OpenROAD session with
+the block's routed layout and parasitics, and compares the worst setup and
+hold slack, over all paths and over the port paths, with those of
+``flow/grazer.sdc`` in the same mode and corner. On layout 8, in all four
+modes at SS and FF, the worst slack over all paths agreed within 0.01 ps,
+and over the port paths within 0.12 ps in the functional modes
+(``runs/excerpts/sdc-check-layout-8.rst``).
+
+The shift modes at SS are the exception: there the written files gave the
+port paths 55 to 62 ps less setup slack, with more than 5.4 ns left. With a
+reference register the timer credits the clock path that the port path's
+own register shares with it (clock reconvergence pessimism, 28.9 ps on
+``scan_out[14]``), and a figure cannot carry that credit. A port path in the
+written files can therefore be more pessimistic than in the flow's by up to
+that credit, even where the worst slack agrees. ``scripts/sdc_reasons.txt`` lists the exception, and
+``make sdc-check-test`` sees the check fail on a file whose ``core_clk``
+arrivals at SS were moved 5 ps the optimistic way.
+
+
 Hand-off views
 ==============
 
-The Makefile's ``handoff`` target builds the views from the routed database
-into ``build/handoff/``.
+The Makefile's ``views`` target builds the views that need no sign-off
+report from the routed database into the build folder's ``views/``, and
+``handoff`` copies them with the rest into ``build/handoff/``. The abstract,
+the timing models and the pin order are also committed in ``views/``, and
+every sign-off run checks that they equal the ones built from its layout.
 
 .. list-table::
    :header-rows: 1
@@ -175,20 +421,45 @@ into ``build/handoff/``.
      - The merged layout, with the kit's cell and macro layouts
    * - LEF
      - The abstract: outline, pins with layers, obstructions over the L, the
-       notch left free
+       notch left free (``views/grazer.lef``)
    * - Liberty
-     - Timing model of the block at SS and FF, fresh and aged, in the
-       functional mode
+     - Timing models of the block at SS and FF, fresh and aged, in the
+       functional mode (``views/*.lib``)
    * - Netlist
      - The scan-inserted, routed Verilog netlist
    * - SPEF
-     - Extracted parasitics of the routed block
+     - Extracted parasitics of the routed block, from the kit's one rules file
    * - SDC
-     - The block's constraints for the functional and shift modes
+     - The block's constraints for the functional and shift modes, one file
+       each, with the port budgets as figures
    * - Pin order
-     - Every pin with its edge, layer and position
+     - Every pin with its edge, layer and position (``views/grazer.pins``)
    * - Reports
-     - Fresh and aged timing at both corners, clock wire length by layer, and
+     - Fresh and aged timing at every corner, clock wire length by layer, and
        the scan chains
 
 Which views have been built, and from which run, is stated in the README.
+
+
+Not checked
+===========
+
+- No top level has read the views. The models were checked only under the
+  wrapper of ``make views-check``, whose flops sit at the block's pins with
+  an ideal clock.
+- The models' clock tree arcs (``min_clock_tree_path`` and
+  ``max_clock_tree_path``), their pulse width and period checks, and the
+  arcs of the reset and test ports were not compared with flat timing. The
+  clock tree arcs are the same in the aged and the fresh models.
+- The model writer leaves out path exceptions given with ``-through`` or
+  ``-to`` (its own warning), so a model may be tighter than the block on
+  such paths.
+- The checks compare the views with the block's own timing in the same
+  tools. Neither judges the extraction, which the kit gives in one set of
+  rules for every corner.
+- The bump pitch and registration are assumptions of this block (Power).
+- The feed points of ``signoff/grazer.toml`` come from
+  ``scripts/bump_sources.py``, which still holds the outline of an earlier
+  floorplan (314.064 um wide, notch at 188.406, 137.700 um). The bumps and
+  straps that it places lie inside the frozen outline, and sign-off's IR
+  check ran on them.
