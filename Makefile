@@ -228,9 +228,9 @@ views-check-test: views-check
 
 # WRITTEN CONSTRAINTS CHECK
 # Each written SDC is read in a plain timer session, without the sign-off
-# helper, and must give the worst slack of the flow's SDC in the same mode
-# and corner within 1 ps, over all paths and over the port paths, or have a
-# line in scripts/sdc_reasons.txt. sdc-check-test moves the core_clk
+# command's sdc.tcl, and must give the worst slack of the flow's SDC in the
+# same mode and corner within 1 ps, over all paths and over the port paths,
+# or have a line in scripts/sdc_reasons.txt. sdc-check-test moves the core_clk
 # arrivals of one case by 5 ps, each the way that makes the ports look
 # better, and passes only if the check fails there.
 SDC_CHECK_CORNERS ?= SS FF

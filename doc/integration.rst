@@ -362,7 +362,7 @@ sign-off command. Each needs two Tcl variables or environment variables:
 or ``FF``).
 
 The flow's own ``flow/grazer.sdc`` counts each port budget from the clock
-arrival at one register, which the sign-off command's helper picks once the
+arrival at one register, which the sign-off command's sdc.tcl picks once the
 tree is built. The written files replace that register by its arrival as a
 figure, for each mode, age and corner of layout 8:
 

@@ -5,7 +5,7 @@ The hand-off of layout 8 had two faults for chip integration. Its timing
 models were written from constraints that drive every port with
 ``BUFx4_ASAP7_75t_R``, which was taken to enter every arc and to make the
 block's hold look about 20 ps better at a top level than flat timing. Its
-constraint file sourced the sign-off command's helper for the port budgets,
+constraint file sourced the sign-off command's sdc.tcl for the port budgets,
 so it could not be read without that command. This record gives the runs
 on layout 8 (``build/grazer8``, flow of commit 599ddd0) that settled both.
 The views were built by ``make views`` into a views folder of their own
@@ -85,7 +85,7 @@ Written constraints
 
 ``make views`` timed ``flow/grazer.sdc`` once for each of the four modes at
 SS, TT and FF in OpenROAD, took the early and late arrival at the register
-that the sign-off helper picks for each clock, and wrote
+that the sign-off command's sdc.tcl picks for each clock, and wrote
 ``grazer_func.sdc`` and ``grazer_shift.sdc`` with the budgets resolved
 against those arrivals. Each of the twelve sessions took 7 to 9 minutes on
 one thread, and each session of the check about 5.

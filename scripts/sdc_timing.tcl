@@ -36,9 +36,9 @@ set ::grazer_corner $corner
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-set helper [expr {[info commands at_mean_arrival] ne ""}]
-if {$::env(STANDALONE) && $helper} {
-  error "sdc_timing: the written constraints reached the sign-off helper"
+set budgets [expr {[info commands at_mean_arrival] ne ""}]
+if {$::env(STANDALONE) && $budgets} {
+  error "sdc_timing: the written constraints reached the sign-off command's sdc.tcl"
 }
 
 # WORST SLACK
@@ -62,7 +62,7 @@ foreach {side check} {max setup min hold} {
 # CLOCK ARRIVALS
 # With the block's own constraints, the arrival of each clock's rising edge at
 # the register that the port budgets count from.
-if {$helper} {
+if {$budgets} {
   foreach clock {core_clk reg_clk} {
     # The constraints keep the words that they used, so the slow search for
     # the reference register is not repeated where they can be read.

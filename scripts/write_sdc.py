@@ -6,8 +6,9 @@ Usage: write_sdc.py FLOW_SDC ARRIVALS_DIR OUT_DIR RUN
 FLOW_SDC is flow/grazer.sdc. ARRIVALS_DIR holds one result of
 scripts/sdc_timing.tcl for each mode and corner (flow_MODE_CORNER.txt), with
 the early and late arrival of each clock at the register that the port budgets
-count from. The written files grazer_func.sdc and grazer_shift.sdc need no
-sign-off helper: each port delay is the budget plus or minus that arrival.
+count from. The written files grazer_func.sdc and grazer_shift.sdc read
+without the sign-off command, since each port delay is the budget plus or
+minus that arrival.
 """
 
 import os
