@@ -274,7 +274,7 @@ handoff: views
 	grep -E '^(chain|SCAN SHIFT)' $(CHECKS_DIR)/scan/scan_shift.log > $(HANDOFF_DIR)/scan_chains.txt
 	grep -q '^SCAN SHIFT PASS' $(HANDOFF_DIR)/scan_chains.txt
 	python3 scripts/fresh_vs_aged.py $(SIGNOFF_REPORT) "$(SIGNOFF_REPORT)" > $(HANDOFF_DIR)/fresh_vs_aged.rst
-	cd $(HANDOFF_DIR) && sha256sum grazer* *.lib *.txt *.rst > SHA256SUMS
+	cd $(HANDOFF_DIR) && sha256sum grazer.* grazer_*.sdc *.lib *.txt *.rst > SHA256SUMS
 	ls -l $(HANDOFF_DIR)
 
 # FLOORPLAN AND SCAN CHECK
