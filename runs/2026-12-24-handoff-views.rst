@@ -127,5 +127,8 @@ Not checked
 - No top level has read the models. The wrapper's flops sit at the block's
   pins on an ideal clock, so the check covers the block's side of each arc
   and not a top's clock tree or wires.
-- The reset and test ports were not compared (``doc/integration.rst``,
+- The reset and test ports were not compared (integration notes,
   Timing models).
+- In both views the wrapper's own nets have no wire: the 375 flops hang on
+  the clock ports without parasitics (an ideal clock), and the ``seed``
+  input that feeds their data pins is not timed.

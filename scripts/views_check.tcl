@@ -47,7 +47,7 @@ set_input_delay -clock core_clk 0 [get_ports seed]
 # The block's own derates of the mode on every cell and net of the wrapper
 # and, in the flat view, of the block. The model's delay arcs carry no
 # derate, so its instance gets the early derate and the late data derate of
-# the mode, as doc/integration.rst (Timing models) asks of the top level. Its
+# the mode, as the integration notes (Timing models) ask of the top level. Its
 # check arcs carry the block's derates and aging already and get none.
 set aged [expr {$mode eq "func_aged"}]
 set_timing_derate -early 0.95
