@@ -91,6 +91,18 @@ set_input_delay {*}$reg_ref -min 0 [get_ports {rp_req rp_we rp_addr[*] rp_wdata[
 set_output_delay {*}$reg_ref -max $register_budget [get_ports {rp_ack rp_rdata[*]}]
 set_output_delay {*}$reg_ref -min 0 [get_ports {rp_ack rp_rdata[*]}]
 
+# FLOW HOLD ON INPUTS
+# The flow times both corners in one session, so its port budgets take a
+# reference register that suits both, while sign-off picks one at each
+# corner. On layout 12, ev_data[99] kept 6.49 ps of hold in the flow and
+# missed by 0.08 ps in sign-off run p12, with the reference clock 3.7 ps
+# earlier and the capture clock 2.3 ps later there. The flow therefore
+# judges input hold 10 ps early.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core_ref -min -10 [get_ports {ev_valid ev_data[*] res_ready}]
+  set_input_delay {*}$reg_ref -min -10 [get_ports {rp_req rp_we rp_addr[*] rp_wdata[*]}]
+}
+
 # TEST PORTS
 # Chain 15 holds the reg_clk flops, so its ports are timed on that clock.
 set core_test_budget [expr {0.4 * $core_period}]
