@@ -96,3 +96,35 @@ delayed those paths before. The other own checks pass on layout 12: the
 floorplan and pins, scan shift through 16 chains (20,669 scan flops, 1,474
 shift cycles), SLVT share 4.64%, clock layers, trunk spacing, the clock
 report and the four-state reset simulation (``make own-checks``).
+
+Sign-off of layout 12 without the bench checks
+----------------------------------------------
+
+Run p12 ran every check of layout 12 but the bench, coverage, mutants,
+gate simulation and the long timing-report checks (``--only
+design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,slack,electrical,goals``,
+48 minutes at ``-j 4``). Everything passed but slack, and goals, which
+wanted the bench's figures. Setup kept +24.7 ps, power was 118.3 mW, and
+drc, lvs, ir and routing passed. Hold missed at one endpoint::
+
+   FAIL  slack        82 of 84 items passed, 2170 s
+     fail hold/func_aged/FF: -8.1e-05 ns (at least 0), ev_data[99] to
+       u_ingress.skid_data[1][99]$_SDFFE_PP0P_/D; 1 of 43951 endpoints miss
+
+The flow had timed the same path at +6.49 ps. Its port budgets are set
+against a reference register, and the flow's one session of both corners
+takes the register that suits both, while sign-off takes one at each
+corner. At FF sign-off's reference clock arrived 3.7 ps earlier and the
+capture clock 2.3 ps later than in the flow. With the hold repair on global
+routes gone, the input paths were the ones that the routed repair left at
+its 6 ps margin, so the difference showed there first. The flow's SDC now
+sets the minimum input delay of every functional input 10 ps early in the
+flow mode only (commit ff91a2b), which sign-off does not read.
+
+Layout 13
+---------
+
+Layout 13 is layout 12 with that change. It ended routing at +2.54 ps setup
+and +6.37 ps hold in 7.6 minutes. In the flow's own timing the worst input
+path now has +6.37 ps with the 10 ps counted, so about +9.8 ps as sign-off
+reads it, and ``ev_data[99]`` has +11.63 ps.

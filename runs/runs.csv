@@ -18,3 +18,10 @@ cells-trial-b,2026-12-24,599ddd0,trunk repair,7.30,0,8.37,,0,16042,111704,from l
 cells-trial-c,2026-12-24,599ddd0,trunk repair,1.94,0,8.96,,0,15980,108753,from layout 8's 6_3; no hold repair on global routes
 cells-trial-d,2026-12-24,599ddd0,trunk repair,4.75,0,3.91,,0,15277,98264,trials A and C together; not signed off
 cells-trial-d-signoff,2026-12-24,599ddd0,signoff slack electrical,17.7,0,4.2,,,15277,98264,trial D; --only slack,electrical passed; other checks not run
+layout-9,2026-12-24,draft RTL,trunk repair,14.67,0,7.95,,0,,,first context-read draft with 256 bits to the register unit; superseded by the reviewed RTL
+layout-10,2026-12-24,bc726fe,trunk repair,6.31,0,9.06,,0,,,context read; frozen outline; 58.60% starting utilization
+layout-10-t10,2026-12-24,bc726fe,signoff corners slack electrical parasitics,10.6,0,9.0,,,,,parasitics failed: 6 nets of late port buffers with brackets in their names
+layout-11,2026-12-24,92b9b67,trunk repair,6.31,0,9.06,,0,,115801,port buffers named without brackets
+layout-12,2026-12-24,384b8b6,trunk repair,11.92,0,6.45,,0,,104649,no trial buffers kept by global placement; no hold repair on global routes; routed hold margin 6 ps
+layout-12-p12,2026-12-24,384b8b6,signoff without bench checks,24.7,0,-0.08,,0,15961,104649,slack failed: ev_data[99] hold at FF aged; all layout checks passed
+layout-13,2026-12-24,ff91a2b,trunk repair,2.54,0,6.37,,0,,,flow input hold 10 ps early
