@@ -46,11 +46,11 @@ def body(flow_lines):
     for line in flow_lines[start:]:
         if line.startswith("source /opt/signoff/sdc.tcl") or re.match(r"set (core|reg)_ref \[at_mean_arrival", line):
             continue
-        found = re.match(r"set_(input|output)_delay \{\*\}\$(core|reg)_ref -(max|min) (\S+) (.*)$", line)
+        found = re.match(r"(\s*)set_(input|output)_delay \{\*\}\$(core|reg)_ref -(max|min) (\S+) (.*)$", line)
         if found:
-            direction, clock, side, budget, ports = found.groups()
+            indent, direction, clock, side, budget, ports = found.groups()
             sign, edge = ARRIVAL[(direction, side)]
-            line = (f"set_{direction}_delay -clock {CLOCKS[clock]} -{side} "
+            line = (f"{indent}set_{direction}_delay -clock {CLOCKS[clock]} -{side} "
                     f"[expr {{{budget} {sign} ${clock}_{edge}}}] {ports}")
             rewritten += 1
         if "at_mean_arrival" in line or "mean_clock_arrival" in line or "/opt/signoff" in line or "_ref" in line:
