@@ -13,6 +13,6 @@ grazer,max_delays_ns,0.909
 grazer,period_ns,0.909
 grazer,power_mw,120.118
 grazer,setup_slack_ns,0.009569
-grazer,synth_cells,68560
+grazer,synth_cells,70266
 grazer,timed_endpoints,174056
-grazer,wire_length_um,1.29924e+06
+grazer,wire_length_um,1.20188e+06
