@@ -150,7 +150,9 @@ A finding stays open until the run or check that covers it passes.
      - closed: the ctx and workload runs read every field, and the
        inverted ``snd_wnd`` bit of lane 0 (number 25 of the new draw) is
        caught by the workload run (run signoff-tb2) and fails the ctx run
-       with 20 errors when planted by hand
+       with 20 errors when planted by hand. The release run of layout 13
+       (``runs/2026-12-24-release-13.rst``) passed bench and mutants with
+       the same survivors 7, 13 and 18
    * - C1
      - A context read turns urgent on a bank that lanes and write-backs
        have kept busy for 16 cycles, and takes the slot while lanes 1 and 2

@@ -8,9 +8,10 @@ has no connection to the other instance. Its behaviour at the ports is in the
 interface document (``doc/interface.rst``) and its design in the
 specification (``doc/plan.rst``).
 
-The figures below are those of layout 8 (the flow of commit 599ddd0) and of
-its full sign-off run full-8, and each names the run or target that made
-it. They will be refreshed when a new layout replaces layout 8.
+Each figure below names the layout and the run or target that made it.
+Most are of layout 13 (commit ff91a2b, the design with the context read)
+and its release sign-off run. The comparisons of the timing models and the
+written constraints with flat timing are still those of layout 8.
 
 
 Outline and placement
@@ -21,7 +22,7 @@ The outline is frozen. The block is an L in a bounding box of
 corner, from x = 188.190 um to the east edge and from y = 137.835 um to the
 north edge (125.442 x 112.725 um, 40% of the width by 45% of the height), is
 notched out and reserved for the crypto engine. The figures are those of the
-floorplan DEF of layout 8 (``2_floorplan.def``, ``DIEAREA`` and the notch's
+floorplan DEF of layouts 8 and 13 alike (``2_floorplan.def``, ``DIEAREA`` and the notch's
 blockages). The block has no cells, wires, pins or power straps in the notch.
 
 - The block uses M1 to M7 for its signals and M8 and M9 for its power mesh
@@ -53,7 +54,7 @@ Pins
        ``scan_out[15:0]``
      - M5 and M7
 
-The block has 377 signal pins on layout 8: 134 on the west edge (67 on M4
+The block has 377 signal pins on layout 13, as on layout 8: 134 on the west edge (67 on M4
 and 67 on M6, from y = 94.9 to 238.5 um), 130 on the south edge (65 on M5
 and 65 on M7, from x = 147.9 to 234.6 um) and 113 on the north edge of the
 west leg (57 on M5 and 56 on M7, from x = 2.0 to 37.7 um). The clocks and
@@ -99,7 +100,7 @@ Insertion delay
 
 The insertion delay from each clock pin to the block's sinks in
 ``func_aged`` is given below in ps (minimum, mean and maximum). It comes from
-``make clock-report`` on layout 8 (``runs/excerpts/clock-report-layout-8.txt``).
+``make clock-report`` on layout 13 (``runs/excerpts/clock-report-layout-13.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -113,36 +114,39 @@ The insertion delay from each clock pin to the block's sinks in
      - FF
    * - ``core_clk``
      - registers
-     - 20,317
-     - 226.5, 424.8, 459.3
-     - 169.4, 312.2, 336.5
-     - 137.1, 248.5, 269.7
+     - 20,627
+     - 233.4, 417.8, 457.6
+     - 173.6, 305.4, 332.7
+     - 140.1, 242.4, 262.2
    * - ``core_clk``
      - SRAM macros
      - 20
-     - 226.5, 324.6, 377.3
-     - 169.4, 241.0, 278.6
-     - 137.1, 193.5, 222.8
+     - 233.4, 317.3, 364.6
+     - 173.6, 235.0, 269.1
+     - 140.1, 188.8, 214.7
    * - ``reg_clk``
      - registers
-     - 72
-     - 134.0, 165.3, 166.3
-     - 96.3, 118.2, 121.2
-     - 75.8, 92.7, 96.6
+     - 74
+     - 221.9, 272.3, 274.1
+     - 164.2, 200.1, 203.0
+     - 131.7, 159.4, 163.2
 
 For balancing, the top should take the mean arrival that the port budgets
-count from. Sign-off run full-8 measured it midway between the early and the
-late arrival at the registers, leaving out clock gates and macros. It is
-401.4 ps at SS, 298.8 ps at TT and 241.1 ps at FF for ``core_clk``, and
-153.4, 111.0 and 88.0 ps for ``reg_clk`` (aged). The fresh figures are 1.5 to
-7.4 ps lower.
+count from, midway between the early and the late arrival at the
+reference register that the constraints pick. ``make views`` on layout 13
+measured it (``arrivals/`` of the views folder) at 396.4 ps at SS, 293.4 ps
+at TT and 235.6 ps at FF for ``core_clk``, and 253.2, 187.5 and 151.1 ps for
+``reg_clk`` (aged). The fresh figures are 2.8 to 7.3 ps lower. On layout 13
+the ``reg_clk`` tree is about 100 ps deeper than on layout 8 (mean 272 ps
+against 165 ps at SS), within the clock slew and skew limits.
 
 Hold margin
 -----------
 
-The flow repairs hold to a margin of 5 ps at both corners, and run full-8
-found at least +9.1 ps of hold slack in every mode and corner (the least is
-``func_aged`` at FF). The block keeps this slack for the top level, where
+The flow repairs hold on extracted wires to a margin of 6 ps at both
+corners, and judges the input ports' hold 10 ps early, because its session
+of both corners picks another reference register for the port budgets than
+sign-off does at each corner (``runs/2026-12-24-layout-12.rst``). The block keeps this slack for the top level, where
 flat timing sees the block's paths with the chip's own clock arrival and
 parasitics at the block's pins. The top must not spend it on paths of its
 own.
@@ -188,7 +192,7 @@ flip-chip bumps over the block.
 - The macros are budgeted at 1.5 mW per 256x128 and 0.5 mW per 256x32, 28 mW
   in all, for the IR drop budget.
 
-Sign-off run full-8 gives the power at SS (0.63 V, ``func_aged``) from the
+Sign-off run full-8 of layout 8 gives the power at SS (0.63 V, ``func_aged``) from the
 activity of the testbench's workload run. Both rails carry the same current.
 
 .. list-table::
@@ -211,7 +215,10 @@ activity of the testbench's workload run. Both rails carry the same current.
      - 13.9 mV (2.21%)
      - 26 bumps, 96 points on M9
 
-The power splits into 91.4 mW in the SRAM macros' Liberty views, 6.8 mW of
+The release run of layout 13 (``runs/2026-12-24-release-13.rst``) gave
+117.9 mW and 2.20% (13.8 mV) of drop on the worse rail, with 91.1 mW in the
+macros, 5.7 mW of clock and 4.2 mW of leakage. On layout 8 the power split
+into 91.4 mW in the SRAM macros' Liberty views, 6.8 mW of
 clock, 11.2 mW of sequential and 10.7 mW of combinational logic, and includes
 4.6 mW of leakage. The feed points are listed in ``signoff/grazer.toml``
 (``[power]``), three on each M9 strap under each bump pad, with VDD bumps at
@@ -244,9 +251,9 @@ Scan
      - Heads and tails of the 16 chains
 
 The block has full scan in 16 chains, shifted at up to 100 MHz on both
-clocks. On layout 8 they hold 20,357 scan flops: chains 0 to 14 have 1,352
-or 1,353 flops each and chain 15 has 66 (``make scan-sim``, hand-off of
-layout 8). The ``reg_clk`` flops sit in one
+clocks. On layout 13 they hold 20,669 scan flops and shift in 1,474
+cycles (``make scan-sim`` in the release run); on layout 8 they held 20,357,
+with chains 0 to 14 of 1,352 or 1,353 flops and chain 15 of 66. The ``reg_clk`` flops sit in one
 chain behind a lockup latch, so in shift both clocks must be driven in
 phase from the tester's shift clock.
 The chain lengths and order are in the scan report of the hand-off. The SRAMs

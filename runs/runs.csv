@@ -25,3 +25,6 @@ layout-11,2026-12-24,92b9b67,trunk repair,6.31,0,9.06,,0,,115801,port buffers na
 layout-12,2026-12-24,384b8b6,trunk repair,11.92,0,6.45,,0,,104649,no trial buffers kept by global placement; no hold repair on global routes; routed hold margin 6 ps
 layout-12-p12,2026-12-24,384b8b6,signoff without bench checks,24.7,0,-0.08,,0,15961,104649,slack failed: ev_data[99] hold at FF aged; all layout checks passed
 layout-13,2026-12-24,ff91a2b,trunk repair,2.54,0,6.37,,0,,,flow input hold 10 ps early
+layout-13-r13,2026-12-24,05ca6ca,signoff size routing --record,,,,,,,,synthesized cells and wire length recorded
+layout-13-release,2026-12-24,05ca6ca,signoff --release (clean clone),13.2,0,5.5,,0,15869,104185,SIGNOFF FAIL on record only (bench window and excepted endpoints moved); 29 checks passed; views-check failed on fresh rp_ack
+layout-13-b13,2026-12-24,05ca6ca,signoff bench --record,,,,,,,,bench figures recorded

@@ -1,8 +1,9 @@
 name,figure,value
 grazer,bench_events_per_kcycle,903
+grazer,bench_events_per_kcycle_without_reads,903
 grazer,bench_wakeup_cycles,5
-grazer,bench_workload_end_ns,7077
-grazer,bench_workload_start_ns,1623
+grazer,bench_workload_end_ns,14416
+grazer,bench_workload_start_ns,8962
 grazer,cell_area_um2,16073.7
 grazer,core_area_um2,78583.6
 grazer,die_area_um2,78583.6
