@@ -43,20 +43,20 @@ def read_reasons(path):
     for line in open(path):
         if line.startswith("#") or not line.strip():
             continue
-        fields = line.split(None, 6)
-        if len(fields) != 7:
+        fields = line.split(None, 7)
+        if len(fields) != 8:
             raise SystemExit(f"views_compare: unreadable reason: {line.rstrip()}")
-        corner, mode, kind, clock, low, high, text = fields
-        reasons.append((corner, mode, kind, clock, float(low), float(high), text.strip()))
+        corner, mode, kind, clock, port, low, high, text = fields
+        reasons.append((corner, mode, kind, clock, port, float(low), float(high), text.strip()))
     return reasons
 
 
-def reason_for(reasons, corner, mode, kind, clock, difference):
+def reason_for(reasons, corner, mode, kind, clock, port, difference):
     for pattern in reasons:
         if (fnmatch.fnmatch(corner, pattern[0]) and fnmatch.fnmatch(mode, pattern[1])
                 and pattern[2] == kind.replace(" ", "_").replace(",", "") and fnmatch.fnmatch(clock, pattern[3])
-                and pattern[4] <= difference <= pattern[5]):
-            return pattern[6]
+                and fnmatch.fnmatch(port, pattern[4]) and pattern[5] <= difference <= pattern[6]):
+            return pattern[7]
     return None
 
 
@@ -94,7 +94,7 @@ def main():
             difference = model_slack - flat_slack
             reason = None
             if abs(difference) > LIMIT_PS:
-                reason = reason_for(reasons, corner, mode, kind, clock, difference)
+                reason = reason_for(reasons, corner, mode, kind, clock, port, difference)
                 if reason is None:
                     failures.append(f"{corner} {mode} {kind} {pin}: model {model_slack:+.2f} ps, "
                                     f"flat {flat_slack:+.2f} ps, {difference:+.2f} ps without a listed reason")
