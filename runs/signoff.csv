@@ -7,7 +7,7 @@ grazer,bench_workload_start_ns,8962
 grazer,cell_area_um2,16073.7
 grazer,core_area_um2,78583.6
 grazer,die_area_um2,78583.6
-grazer,excepted_endpoints,568
+grazer,excepted_endpoints,584
 grazer,exceptions,8
 grazer,hold_slack_ns,0.0091
 grazer,max_delays_ns,0.909
