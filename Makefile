@@ -241,10 +241,10 @@ views-check-test: views-check
 # WRITTEN CONSTRAINTS CHECK
 # Each written SDC is read in a plain timer session, without the sign-off
 # command's sdc.tcl, and must give the worst slack of the flow's SDC in the
-# same mode and corner within 1 ps, over all paths and over the port paths,
-# or have a line in scripts/sdc_reasons.txt. sdc-check-test moves the core_clk
-# arrivals of one case by 5 ps, each the way that makes the ports look
-# better, and passes only if the check fails there.
+# same mode and corner within 1 ps, over all paths, over the input paths and
+# over the output paths, or have a line in scripts/sdc_reasons.txt.
+# sdc-check-test moves the early core_clk arrival of one case 5 ps later and
+# the late one 5 ps earlier, and passes only if the check fails there.
 SDC_CHECK_CORNERS ?= SS FF
 SDC_CHECK_DIR ?= $(VIEWS_DIR)/sdc-check
 sdc_session = DEF=$(BUILD_DIR)/8_final.def SPEF=$(VIEWS_DIR)/grazer.spef MODE=$(1) CORNER=$(2) SDC=$(3) STANDALONE=1 \
@@ -264,7 +264,7 @@ sdc-check-test: views
 	$(call sdc_session,func_aged,SS,$(SDC_CHECK_DIR)/moved.sdc,$(SDC_CHECK_DIR)/moved_func_aged_SS.txt)
 	! python3 scripts/sdc_compare.py scripts/sdc_reasons.txt $(SDC_CHECK_DIR)/moved.rst $(VIEWS_DIR)/arrivals/flow_func_aged_SS.txt \
 	  $(SDC_CHECK_DIR)/moved_func_aged_SS.txt > $(SDC_CHECK_DIR)/moved.log
-	grep -qE '^FAIL func_aged SS (setup|hold) ports' $(SDC_CHECK_DIR)/moved.log
+	grep -qE '^FAIL func_aged SS (setup|hold) (inputs|outputs)' $(SDC_CHECK_DIR)/moved.log
 
 # HAND-OFF
 # The views above with the GDS, the netlist, the clock wire by layer, the scan

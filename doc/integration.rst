@@ -10,8 +10,8 @@ specification (``doc/plan.rst``).
 
 Each figure below names the layout and the run or target that made it.
 Most are of layout 13 (commit ff91a2b, the design with the context read)
-and its release sign-off run. The comparisons of the timing models and the
-written constraints with flat timing are still those of layout 8.
+and its release sign-off run; the comparisons of the timing models and the
+written constraints with flat timing were made on the views of that run.
 
 
 Outline and placement
@@ -287,8 +287,8 @@ add exactly what is missing:
 
 The aged late figure is the data cells' aging on the whole arc. The arc
 runs through the block's clock tree, which the block ages at only 1.092, so
-the model was 3 to 19 ps pessimistic on the late side of an aged output on
-layout 8 and never optimistic. No aging credit is taken on the early side, as in the
+the model was 4.7 to 16.7 ps pessimistic on the late side of an aged output
+on layout 13 (3 to 19 ps on layout 8) and never optimistic. No aging credit is taken on the early side, as in the
 block's own sign-off, so aged hold uses the fresh early derate.
 
 Left without the early derate, the aged SS model's ``core_clk`` outputs
@@ -311,8 +311,10 @@ late and early slack of every functional data port (``ev_*``, ``res_*`` and
 the resets by exceptions that a model does not carry and holds the test ports
 constant in the functional mode.
 
-On layout 8 every port agreed within 1.3 ps, except the aged late output
-arcs, whose reason is above. The largest difference of each kind over all
+On layout 13 every port agreed within 0.7 ps, except the aged late output
+arcs, whose reason is above, and the fresh late arc of ``rp_ack`` (views
+check on the release run's views, with the reasons of
+``scripts/views_reasons.txt``). The largest difference of each kind over all
 functional data ports, model slack less flat slack in ps, was:
 
 .. list-table::
@@ -325,28 +327,40 @@ functional data ports, model slack less flat slack in ps, was:
      - FF aged
      - FF fresh
    * - Input setup
-     - -0.83
-     - -0.68
-     - -1.23
-     - -1.06
+     - -0.26
+     - -0.23
+     - -0.14
+     - -0.12
    * - Input hold
-     - +0.54
-     - +0.55
-     - +0.87
-     - +0.87
+     - +0.21
+     - +0.21
+     - +0.11
+     - +0.11
    * - Clock to output, late
-     - -18.21
-     - -0.61
-     - -12.72
-     - -0.47
+     - -16.66
+     - +4.45 (``rp_ack``)
+     - -11.34
+     - +2.16 (``rp_ack``)
    * - Clock to output, early
-     - -0.21
-     - -0.21
-     - -0.24
-     - -0.24
+     - -0.27
+     - -0.27
+     - -0.26
+     - -0.26
+
+The fresh models are optimistic on ``rp_ack`` alone, by 4.45 ps at SS and
+2.16 ps at FF. On that path the synchronized register-port reset and the
+core-reset crossing meet at one AND-OR gate. Timed flat inside the wrapper,
+the timer adds its multi-input switching delay there (4.6 ps at SS before
+derate); the block timed alone, with the same netlist, parasitics and
+constraints, and the model written from it do not. With that delay turned
+off, flat timing came within 0.7 ps of the model. A top level that times the
+block flat will see ``rp_ack`` up to 5 ps later than the model gives; the
+port keeps more than 1.4 ns of slack against its output budget. The other
+fresh late outputs agreed within 0.64 ps.
 
 The full table, with one compared arc of each kind and clock for every
-model, is ``runs/excerpts/views-check-layout-8.rst``.
+model, is ``runs/excerpts/views-check-layout-13.rst``
+(``runs/excerpts/views-check-layout-8.rst`` for layout 8).
 
 Fresh and aged timing
 ---------------------
@@ -371,42 +385,48 @@ or ``FF``).
 The flow's own ``flow/grazer.sdc`` counts each port budget from the clock
 arrival at one register, which the sign-off command's sdc.tcl picks once the
 tree is built. The written files replace that register by its arrival as a
-figure, for each mode, age and corner of layout 8:
+figure, for each mode, age and corner of layout 13:
 
 - The register is the one whose arrival lies nearest the clock's mean
   arrival at the block's registers, the SRAM macros left out. Its
   early and late arrival of the rising edge, with the tree propagated and
   the block's derates, are listed at the top of each file.
-- A max input delay is the budget plus the late arrival, and a min input
-  delay the early arrival. A max output delay is the budget less the early
-  arrival, and a min output delay the late arrival taken negative. This is
-  how the timer reads a budget against that register.
-- In ``func_aged`` at SS, for example, ``core_clk`` arrives at 365.5 ps
-  early and 439.3 ps late, so the events' max input delay is 799.3 ps and
-  the results' max output delay is 44.5 ps. ``reg_clk`` arrives at 138.8
-  and 170.1 ps.
+- Against a reference register the timer takes the register's late arrival
+  on the max side and its early arrival on the min side, for inputs and
+  outputs alike. A max input delay is therefore the budget plus the late
+  arrival, and a min input delay the early arrival. A max output delay is
+  the budget less the late arrival, and a min output delay the early arrival
+  taken negative.
+- In ``func_aged`` at SS, for example, ``core_clk`` arrives at 360.8 ps
+  early and 431.9 ps late, so the events' max input delay is 791.9 ps and
+  the results' max output delay is -21.9 ps. ``reg_clk`` arrives at 232.2
+  and 274.3 ps.
 
 The clocks are propagated only where ``clock_tree_built`` is set to 1, as
-in the flow after the clock tree. The figures hold for layout 8, and
+in the flow after the clock tree. The figures hold for layout 13, and
 ``make views`` writes them again from each new layout.
 
 ``make sdc-check`` reads each written file in a plain OpenROAD session with
 the block's routed layout and parasitics, and compares the worst setup and
-hold slack, over all paths and over the port paths, with those of
-``flow/grazer.sdc`` in the same mode and corner. On layout 8, in all four
-modes at SS and FF, the worst slack over all paths agreed within 0.01 ps,
-and over the port paths within 0.12 ps in the functional modes
-(``runs/excerpts/sdc-check-layout-8.rst``).
-
-The shift modes at SS are the exception: there the written files gave the
-port paths 55 to 62 ps less setup slack, with more than 5.4 ns left. With a
-reference register the timer credits the clock path that the port path's
-own register shares with it (clock reconvergence pessimism, 28.9 ps on
-``scan_out[14]``), and a figure cannot carry that credit. A port path in the
-written files can therefore be more pessimistic than in the flow's by up to
-that credit, even where the worst slack agrees. ``scripts/sdc_reasons.txt`` lists the exception, and
+hold slack, over all paths, over the input paths and over the output paths,
+each on its own, with those of ``flow/grazer.sdc`` in the same mode and
+corner. On layout 13, in all four modes at SS and FF, all 48 figures agreed
+within 0.01 ps (``runs/excerpts/sdc-check-layout-13.rst``).
 ``make sdc-check-test`` sees the check fail on a file whose ``core_clk``
-arrivals at SS were moved 5 ps the optimistic way.
+arrivals at SS were moved by 5 ps, the early one later and the late one
+earlier.
+
+Up to layout 8 the written output delays counted from the early arrival on
+the max side and the late one on the min side, and the check compared only
+the worst slack over the input and output paths together. The output paths
+were then too pessimistic by up to the spread between the two arrivals (55
+to 69 ps for ``core_clk`` at SS). The check saw 55 to 62 ps of it in the
+shift modes at SS, which a listed reason put down to clock reconvergence
+credit, and in the functional modes the inputs' worst slack hid it. On layout 13 an output path was the worst port path in the
+functional modes for the first time, and the check failed by up to 27.5 ps;
+the arrival rule and the check were corrected as above
+(``runs/2026-12-24-views-13.rst``). The written files of layout 8
+(``runs/excerpts/sdc-check-layout-8.rst``) carry the old rule.
 
 
 Hand-off views
@@ -465,8 +485,3 @@ Not checked
   tools. Neither judges the extraction, which the kit gives in one set of
   rules for every corner.
 - The bump pitch and registration are assumptions of this block (Power).
-- The feed points of ``signoff/grazer.toml`` come from
-  ``scripts/bump_sources.py``, which still holds the outline of an earlier
-  floorplan (314.064 um wide, notch at 188.406, 137.700 um). The bumps and
-  straps that it places lie inside the frozen outline, and sign-off's IR
-  check ran on them.

@@ -7,8 +7,8 @@ under it, at three points along the strap 6 um apart. Bumps over the notch feed
 nothing. The strap places follow flow/pdn.tcl.
 """
 
-DIE = (314.064, 250.560)
-NOTCH = (188.406, 137.700)
+DIE = (313.632, 250.560)
+NOTCH = (188.190, 137.700)
 BUMP_PITCH = 50.0
 PAD = 16.0
 STRAP_WIDTH = 1.6

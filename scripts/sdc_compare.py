@@ -4,8 +4,8 @@
 Usage: sdc_compare.py REASONS TABLE FLOW_RESULT WRITTEN_RESULT [FLOW_RESULT WRITTEN_RESULT ...]
 
 Each result is written by scripts/sdc_timing.tcl for one mode and corner. The
-setup and hold slack over all paths and over the port paths must agree within
-1 ps, unless a line of REASONS covers the difference. TABLE gets every figure
+setup and hold slack over all paths, over the input paths and over the output
+paths must agree within 1 ps, unless a line of REASONS covers the difference. TABLE gets every figure
 as reStructuredText.
 """
 
@@ -13,7 +13,7 @@ import fnmatch
 import sys
 
 LIMIT_PS = 1.0
-FIGURES = ("setup all", "hold all", "setup ports", "hold ports")
+FIGURES = ("setup all", "hold all", "setup inputs", "hold inputs", "setup outputs", "hold outputs")
 
 
 def read_result(path):

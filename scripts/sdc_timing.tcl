@@ -42,21 +42,23 @@ if {$::env(STANDALONE) && $budgets} {
 }
 
 # WORST SLACK
-# Over every path, and over the paths from the inputs and to the outputs.
+# Over every path, over the paths from the inputs and over the paths to the
+# outputs, each on its own, so that an error on one side cannot hide behind
+# the other.
 set file [open $result w]
 puts $file "# corner $corner mode $mode sdc $::env(SDC)"
 foreach {side check} {max setup min hold} {
   puts $file "slack $check all [format %.2f [worst_slack -$side]]"
-  set worst {}
-  foreach query [list [list -from [all_inputs]] [list -to [all_outputs]]] {
+  foreach {group query} [list inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]] {
+    set worst {}
     foreach path [find_timing_paths {*}$query -path_delay $side] {
       lappend worst [get_property $path slack]
     }
+    if {![llength $worst]} {
+      error "sdc_timing: no $check path of the $group in $mode at $corner"
+    }
+    puts $file "slack $check $group [format %.2f [tcl::mathfunc::min {*}$worst]]"
   }
-  if {![llength $worst]} {
-    error "sdc_timing: no port path in $mode at $corner"
-  }
-  puts $file "slack $check ports [format %.2f [tcl::mathfunc::min {*}$worst]]"
 }
 
 # CLOCK ARRIVALS

@@ -19,11 +19,13 @@ MODES = {"func": ("func_aged", "func_fresh"), "shift": ("shift_aged", "shift_fre
 CORNERS = ("SS", "TT", "FF")
 CLOCKS = {"core": "core_clk", "reg": "reg_clk"}
 
-# A max input delay counts from the late arrival and a min one from the early,
-# and an output delay's required time from the early arrival at setup and the
-# late one at hold, as the timer does with a reference register.
+# Against a reference register the timer takes that register's late arrival
+# on the max side and its early arrival on the min side, for input and output
+# delays alike: the setup check of an output counts from the late arrival and
+# its hold check from the early one (sdc-check on layout 13, where an output
+# path was the worst port path for the first time).
 ARRIVAL = {("input", "max"): ("+", "late"), ("input", "min"): ("+", "early"),
-           ("output", "max"): ("-", "early"), ("output", "min"): ("-", "late")}
+           ("output", "max"): ("-", "late"), ("output", "min"): ("-", "early")}
 
 
 def read_arrivals(directory, mode, corner):

@@ -3,8 +3,9 @@
 
 Usage: move_arrival.py SDC OUT PS
 
-The early arrival moves later and the late one earlier, by PS each, which
-makes every port path of that row look better than it is.
+The early arrival moves later and the late one earlier, by PS each. On
+layout 13 that made the input paths of that row look 5 ps better than they
+are and the output paths 5 ps worse, in setup and hold.
 """
 
 import re
