@@ -365,11 +365,14 @@ model, is ``runs/excerpts/views-check-layout-13.rst``
 Fresh and aged timing
 ---------------------
 
-Sign-off run full-8 gave the slacks below (``scripts/fresh_vs_aged.py``, in
-ps, with the mean ``core_clk`` arrival at the registers). Aging costs 36 ps of
-setup at SS and 10 ps of hold at SS, and less than 1 ps of hold at FF.
+The release 1.0 run of layout 13 (``runs/2026-12-24-release-1.0.rst``) gave
+the slacks below (``scripts/fresh_vs_aged.py``, in ps, with the mean
+``core_clk`` arrival at the registers). Aging costs 60.4 ps of setup and
+6.5 ps of hold at SS, and 1.6 ps of hold at FF; on layout 8 (sign-off run
+full-8, ``doc/fresh_vs_aged_full-8.rst``) it cost 36 ps of setup and 10 ps
+of hold at SS.
 
-.. include:: fresh_vs_aged_full-8.rst
+.. include:: fresh_vs_aged_release-1.0.rst
 
 
 Constraints

@@ -28,3 +28,5 @@ layout-13,2026-12-24,ff91a2b,trunk repair,2.54,0,6.37,,0,,,flow input hold 10 ps
 layout-13-r13,2026-12-24,05ca6ca,signoff size routing --record,,,,,,,,synthesized cells and wire length recorded
 layout-13-release,2026-12-24,05ca6ca,signoff --release (clean clone),13.2,0,5.5,,0,15869,104185,SIGNOFF FAIL on record only (bench window and excepted endpoints moved); 29 checks passed; views-check failed on fresh rp_ack
 layout-13-b13,2026-12-24,05ca6ca,signoff bench --record,,,,,,,,bench figures recorded
+layout-13-x13,2026-12-24,4fa9976,signoff exceptions --record,,,,,,,,excepted endpoints 584 recorded
+release-1.0,2026-12-24,bbd2442,signoff --release (make signoff in a clean clone),13.2,0,5.5,,0,15869,104185,SIGNOFF PASS; 30 checks passed; every own check passed; 173 minutes; release 1.0
