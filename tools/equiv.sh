@@ -30,7 +30,8 @@ libs="$libs in/fakeram_256x128.lib in/fakeram7_256x32.lib"
 
 # REFERENCE
 # Scan outputs are tied low in the RTL and driven by the chains in the layout, so they are not compared.
-files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# DESIGN_FILES gives another RTL, such as an ECO's patched copy.
+files=${DESIGN_FILES:-$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')}
 sources=""
 for file in $files; do
   cp "$root/$file" in/

@@ -16,9 +16,15 @@ proc layout_balance_clocks {max_slew max_skew} {
 }
 
 # Timing repair on the routed design: each round repairs, routes and extracts
-# again with the given extraction rules.
-proc layout_repair_routed {hold_margin rules} {
-  repair_routed_timing -hold_margin $hold_margin -extract_args "-ext_model_file $rules"
+# again with the given extraction rules. With keep_layers set, late long nets
+# are not first routed again on faster layers, which would move the wires of
+# other nets too (an ECO).
+proc layout_repair_routed {hold_margin rules {keep_layers 0}} {
+  set options {}
+  if {$keep_layers} {
+    lappend options -skip_layers
+  }
+  repair_routed_timing -hold_margin $hold_margin -extract_args "-ext_model_file $rules" {*}$options
 }
 
 # Opens, dead ends and loops in the routed wiring; returns their count.
@@ -36,4 +42,15 @@ proc layout_route_check {file bottom top} {
 # allow_empty may have no layout.
 proc layout_write_gds {file lyt cell_gds allow_empty} {
   write_gds -tech $lyt -cells $cell_gds -allow_empty $allow_empty $file
+}
+
+# Reads a layout from DEF, after its LEF files, into an emptied database and
+# returns its block. A check that reads two layouts in turn calls it for each.
+proc layout_read_def {def lefs} {
+  ord::clear
+  foreach lef $lefs {
+    read_lef $lef
+  }
+  read_def $def
+  return [ord::get_db_block]
 }

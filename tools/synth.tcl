@@ -27,7 +27,12 @@ read_lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_256x32.lef
 set_dont_use {*_ASAP7_75t_R *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDF* ICG* DHL* DLL*}
 
 # RTL
-read_rtl -top grazer {*}$::env(RTL_FILES)
+# SYNTH_TOP names another top, such as an ECO's patch module.
+set top grazer
+if {[info exists ::env(SYNTH_TOP)]} {
+  set top $::env(SYNTH_TOP)
+}
+read_rtl -top $top {*}$::env(RTL_FILES)
 
 # REGISTERS
 # Registers keep their names and stored polarity, so the scan swap, the
@@ -50,4 +55,4 @@ write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
-write_netlist -flat $out_dir/grazer.v
+write_netlist -flat $out_dir/$top.v
