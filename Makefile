@@ -138,14 +138,14 @@ picture: $(BUILD_DIR)/place.png
 
 $(BUILD_DIR)/place.png: $(BUILD_DIR)/5_3_place.odb scripts/picture.tcl
 	DEF=$(BUILD_DIR)/5_3_place.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture.log scripts/picture.tcl
+	  $(picture_run) -log $(BUILD_DIR)/picture.log scripts/picture.tcl
 
 # PICTURE OF THE FINAL LAYOUT
 picture-final: $(BUILD_DIR)/final.png
 
 $(BUILD_DIR)/final.png: $(BUILD_DIR)/8_final.gds scripts/picture.tcl
 	DEF=$(BUILD_DIR)/8_final.def IMAGE=$@ LAYERS=1 WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture_final.log scripts/picture.tcl
+	  $(picture_run) -log $(BUILD_DIR)/picture_final.log scripts/picture.tcl
 
 # PICTURE OF THE CLOCK NETS
 # The clock nets of the final layout alone, on their layers, over the macros.
@@ -153,7 +153,7 @@ picture-clocks: $(BUILD_DIR)/clocks.png
 
 $(BUILD_DIR)/clocks.png: $(BUILD_DIR)/8_final.gds scripts/picture.tcl
 	DEF=$(BUILD_DIR)/8_final.def IMAGE=$@ LAYERS=1 CLOCKS=1 WIDTH=600 QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init -no_splash -threads 1 -log $(BUILD_DIR)/picture_clocks.log scripts/picture.tcl
+	  $(picture_run) -log $(BUILD_DIR)/picture_clocks.log scripts/picture.tcl
 
 # PICTURE FOR THE README
 # Macros by role, placed cells and clock trunks of the final layout, written
@@ -164,8 +164,8 @@ PICTURE_DIR ?= $(BUILD_DIR)
 picture-readme:
 	@mkdir -p $(PICTURE_DIR)
 	DEF=$(FINAL_DEF) IMAGE=$(PICTURE_DIR)/readme_double.png WIDTH=1600 QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -exit -no_init -no_splash -threads 1 -log $(PICTURE_DIR)/picture_readme.log scripts/picture_readme.tcl
-	magick $(PICTURE_DIR)/readme_double.png -resize 50% -strip -colors 256 $(PICTURE_DIR)/readme.png
+	  $(picture_gui_run) -log $(PICTURE_DIR)/picture_readme.log scripts/picture_readme.tcl
+	$(call image_halve,$(PICTURE_DIR)/readme_double.png,$(PICTURE_DIR)/readme.png)
 
 # HAND-OFF VIEWS
 # The views that need no sign-off report go into VIEWS_DIR: the abstract, the
@@ -178,7 +178,7 @@ VIEW_SESSIONS := slow:func_aged slow:func_fresh fast:func_aged fast:func_fresh
 SDC_MODES := func_aged func_fresh shift_aged shift_fresh
 SDC_CORNERS := SS TT FF
 SDC_JOBS ?= 4
-TIMER_RUN = openroad -exit -no_init -no_splash -threads 1
+TIMER_RUN = $(timer_run)
 VIEWS_SCRIPTS := flow/views.tcl scripts/sdc_timing.tcl scripts/write_sdc.py $(SDC)
 
 .PHONY: views views-check views-check-test sdc-check sdc-check-test handoff
@@ -292,7 +292,7 @@ handoff: views
 # FLOORPLAN AND SCAN CHECK
 # check-test runs the check on a floorplan that breaks its rules, and passes
 # only if the check fails there.
-CHECK_RUN = openroad -exit -no_init -no_splash -threads 1
+CHECK_RUN = $(check_run)
 check: $(BUILD_DIR)/5_3_place.odb
 	FLOORPLAN_DEF=$(BUILD_DIR)/2_floorplan.def PLACED_DEF=$(BUILD_DIR)/5_3_place.def \
 	  $(CHECK_RUN) -log $(BUILD_DIR)/check_floorplan.log scripts/check_floorplan.tcl

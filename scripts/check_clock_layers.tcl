@@ -8,14 +8,14 @@ set trunk_layers {M6 M7}
 set access_um 2.0
 
 set platform $::env(PLATFORM_DIR)
-set db [odb::dbDatabase_create]
-odb::read_lef $db $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a
              fakeram_256x128 fakeram7_256x32} {
-  odb::read_lef $db $platform/lef/$lef.lef
+  read_lef $platform/lef/$lef.lef
 }
-odb::read_def [$db getTech] $::env(DEF)
-set block [[$db getChip] getBlock]
+read_def $::env(DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
 

@@ -15,6 +15,7 @@ set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set pin_layers {west {M4 M6} south {M5 M7} north {M5 M7}}
 set chains 16
 
+source $::env(LAYOUT_HOOKS)
 set platform $::env(PLATFORM_DIR)
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
@@ -31,14 +32,12 @@ proc pass {text} {
 
 proc load {def} {
   set platform $::env(PLATFORM_DIR)
-  set db [odb::dbDatabase_create]
-  odb::read_lef $db $platform/lef/asap7_tech_1x_201209.lef
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
   foreach lef {asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7sc7p5t_28_R_1x_220121a
                fakeram_256x128 fakeram7_256x32} {
-    odb::read_lef $db $platform/lef/$lef.lef
+    lappend lefs $platform/lef/$lef.lef
   }
-  odb::read_def [$db getTech] $def
-  return [[$db getChip] getBlock]
+  return [layout_read_def $def $lefs]
 }
 
 proc microns {block value} {

@@ -8,7 +8,10 @@ CHECKS_DIR ?= $(BUILD_DIR)/checks
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SLVT_DEF ?= $(FINAL_DEF)
 CLOCK_DEF ?= $(FINAL_DEF)
-OWN_CHECK_RUN = openroad -exit -no_init -no_splash -threads 1
+OWN_CHECK_RUN = $(check_run)
+SCAN_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(lib)))
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 
 .PHONY: scan-sim scan-sim-test slvt-share slvt-share-test clock-layers clock-layers-test clock-spacing clock-spacing-test clock-report clock-report-test worst-paths worst-paths-test clock-levels
@@ -18,7 +21,8 @@ SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 # Liberty and shifts every chain in the simulator.
 scan_shift = { mkdir -p $(2) && rm -f $(2)/scan_shift.log \
   && python3 scripts/scan_chains.py $(1) $(2) \
-  && SCAN_SIM_DIR=$(2) yosys -q -c scripts/scan_cells.tcl \
+  && $(call scan_models_run,$(2)/liberty_cells.v,$(SCAN_LIBS)) > $(2)/models.log 2>&1 \
+  && SCAN_SIM_DIR=$(2) tclsh scripts/scan_cells.tcl \
   && { $(call scan_sim_run,$(2),-v $(2)/cells.v $(SRAM_MODELS) $(1) scripts/scan_shift_tb.sv -f $(2)/chains.f) \
          > $(2)/scan_shift.log 2>&1; status=$$?; grep -E '^(chain|SCAN SHIFT)|ERROR' $(2)/scan_shift.log; \
        test $$status -eq 0; } \
@@ -83,7 +87,7 @@ clock-spacing-test:
 # extracted; each fails on a clock slew over 60 ps at a register or macro
 # clock pin, and on a sink net without extracted wire. The failing case
 # drives 240 unrouted flops from one small buffer, and fails both ways.
-CLOCK_REPORT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SLEW_LIMIT_PS=60 $(OWN_CHECK_RUN)
+CLOCK_REPORT_RUN = PLATFORM_DIR=$(PLATFORM_DIR) SLEW_LIMIT_PS=60 $(timer_run)
 
 clock-report:
 	@mkdir -p $(CHECKS_DIR)

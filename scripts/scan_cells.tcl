@@ -1,28 +1,22 @@
-yosys -import
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 set out_dir $::env(SCAN_SIM_DIR)
 
 # FUNCTIONS FROM LIBERTY
-set clock_gates {}
-foreach vt {LVT SLVT RVT} {
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-    read_liberty -ignore_miss_func $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_$release.lib.gz
-  }
-  set seq_lib $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-  read_liberty -ignore_miss_func $seq_lib
-  set file [open $seq_lib]
-  lappend clock_gates {*}[regexp -all -inline {cell \((ICG\w+)\)} [read $file]]
-  close $file
-}
-write_verilog -noattr $out_dir/liberty_cells.v
-
+# Synthesis has written the models of the cells whose Liberty gives a function
+# to liberty_cells.v before this script runs.
 set file [open $out_dir/liberty_cells.v]
 set text [read $file]
 close $file
 
 # CLOCK GATES
-# Liberty gives the integrated clock gates no function, so the reader leaves
-# them out. The latch is open while CLK is low and holds ENA or SE.
+# Liberty gives the integrated clock gates no function, so they get no model
+# from it. The latch is open while CLK is low and holds ENA or SE.
+set clock_gates {}
+foreach vt {LVT SLVT RVT} {
+  set file [open $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+  lappend clock_gates {*}[regexp -all -inline {cell \((ICG\w+)\)} [read $file]]
+  close $file
+}
 foreach {match cell} $clock_gates {
   append text "
 module $cell (CLK, ENA, SE, GCLK);
