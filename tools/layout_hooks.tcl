@@ -38,6 +38,13 @@ proc layout_route_check {file bottom top} {
   detailed_route -check_only -output_drc $file -bottom_routing_layer $bottom -top_routing_layer $top
 }
 
+# Detailed route that stops after the given wall time, and before the exact
+# solver, with violations left,
+# for a caller that mends them itself (an ECO with held nets).
+proc layout_route_bounded {file bottom top seconds} {
+  detailed_route -output_drc $file -bottom_routing_layer $bottom -top_routing_layer $top -droute_time_limit $seconds -quick
+}
+
 # GDS of the design with the cells' layouts merged. Cells whose names match
 # allow_empty may have no layout.
 proc layout_write_gds {file lyt cell_gds allow_empty} {
