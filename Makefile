@@ -174,6 +174,7 @@ picture-readme:
 # the port budgets written as figures. Those figures are the clock arrivals of
 # one timer session for each mode and corner, SDC_JOBS at a time.
 VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEWS_INPUT ?= $(BUILD_DIR)/8_final.gds
 VIEW_SESSIONS := slow:func_aged slow:func_fresh fast:func_aged fast:func_fresh
 SDC_MODES := func_aged func_fresh shift_aged shift_fresh
 SDC_CORNERS := SS TT FF
@@ -184,7 +185,7 @@ VIEWS_SCRIPTS := flow/views.tcl scripts/sdc_timing.tcl scripts/write_sdc.py $(SD
 .PHONY: views views-check views-check-test sdc-check sdc-check-test handoff
 views: $(VIEWS_DIR)/views.done
 
-$(VIEWS_DIR)/views.done: $(BUILD_DIR)/8_final.gds $(VIEWS_SCRIPTS)
+$(VIEWS_DIR)/views.done: $(VIEWS_INPUT) $(VIEWS_SCRIPTS)
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/arrivals
 	for view in $(VIEW_SESSIONS); do \
 	  VIEW_CORNER=$${view%%:*} SIGNOFF_MODE=$${view#*:} VIEWS_DIR=$(VIEWS_DIR) \
@@ -308,7 +309,7 @@ check-test:
 SIGNOFF_CONFIG := signoff/grazer.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench early equiv model docs ci signoff flow-result flow-result-test reset-sim reset-sim-test own-checks own-checks-test
+.PHONY: bench early equiv model docs ci signoff signoff-release-1.0 flow-result flow-result-test reset-sim reset-sim-test own-checks own-checks-test
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-bench
@@ -366,17 +367,35 @@ reset-sim-test:
 own-checks: final check scan-sim slvt-share clock-layers clock-spacing clock-report reset-sim views-check sdc-check
 own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test clock-spacing-test clock-report-test reset-sim-test flow-result-test cell-origin-test
 
-ci: docs bench check-test early route flow-result final equiv own-checks-test
+# CI builds release 1.0 to its final views and runs the revision 2 ECO on
+# it through routing and its repair, with equivalence and the testbench of
+# the patched copy.
+ci: docs bench check-test early route flow-result final equiv own-checks-test eco-bench eco-flow-result eco-equiv
 
-# The own checks run after sign-off whatever its verdict, and either failure
-# fails the target.
-# The committed views are compared with those of VIEWS_DIR (signoff's
-# rebuilt check), so they are built first. The hand-off follows, since its
-# fresh-versus-aged table reads the run's report.
+# SIGN-OFF OF REVISION 2
+# make signoff builds release 1.0's database, runs the ECO on it and signs
+# off the result with the ECO's configuration. The committed views are
+# compared with the ECO's (signoff's rebuilt check), so they are built first.
+# The own checks run beside the sign-off run and after it whatever its
+# verdict, and either failure fails the target. The hand-off follows, since
+# its fresh-versus-aged table reads the run's report.
 # SIGNOFF_FLAGS passes --release or --record to the run.
 SIGNOFF_FLAGS ?=
-signoff: final views
+signoff: eco-final eco-synth eco-views
+	status=0; \
+	  { $(MAKE) eco-own-checks > build/eco1-own-checks.log 2>&1; echo $$? > build/eco1-own-checks.status; } & \
+	  signoff run $(ECO_CONFIG) -j 4 -D release=$(BUILD_DIR) -D build=$(ECO_BUILD_DIR) -D views=$(ECO_VIEWS_DIR) \
+	    $(SIGNOFF_FLAGS) --out build/signoff/grazer-eco1 || status=1; \
+	  wait; cat build/eco1-own-checks.log; test "$$(cat build/eco1-own-checks.status)" = 0 || status=1; \
+	  $(MAKE) eco-handoff || status=1; exit $$status
+
+# SIGN-OFF OF RELEASE 1.0
+# Release 1.0 as it was signed off, from the same checkout.
+signoff-release-1.0: final views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 -D build=$(BUILD_DIR) -D views=$(VIEWS_DIR) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/grazer || status=1; \
 	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) handoff SIGNOFF_REPORT=build/signoff/grazer/report.json || status=1; exit $$status
+	  $(MAKE) handoff SIGNOFF_REPORT=build/signoff/grazer/report.json HANDOFF_DIR=build/handoff-release-1.0 \
+	  || status=1; exit $$status
+
+include eco/1-peak/eco.mk

@@ -8,7 +8,10 @@ Only faults that a case could show are kept. R1 to R9 come from that review,
 S1 and S2 from a second review of the fixed plan, and D1 from the
 testbench work, as does D3. C1 to C4 come from a review of the context read (row D1's
 fix) before its RTL, from the requirements, the plan, the interface
-document and the change. The fixes are written into the specification (``doc/plan.rst``).
+document and the change. E1 to E5 come from a review of revision 2, the
+first ECO on release 1.0, from the requirements, the plan's revision 2, the
+interface document and the sign-off command's notes on frozen layouts and
+ECOs. The fixes are written into the specification (``doc/plan.rst``).
 A finding stays open until the run or check that covers it passes.
 
 .. list-table::
@@ -233,6 +236,67 @@ A finding stays open until the run or check that covers it passes.
      - None. The mutant is equivalent where it is placed.
      - Mutant survivor 18 of the mutants check
      - open: kept as a survivor
+   * - E1
+     - Connections 0x000, 0x011, 0x022 and 0x033 hash to set 0 and hold its
+       four ways. An event of 0x044 is held for set full, STALLS counts and
+       ``ev_ready`` falls, while PEAK reads 4 locks. Software reads the
+       table as nearly empty.
+     - Medium
+     - The locks field is a total over the table, and the interface
+       document (Peak occupancy) says that a full set shows only in STALLS.
+     - Directed case of the set_full run, which fills set 0 and a random
+       set and checks PEAK and STALLS together
+     - open: passes on the patched RTL, closed by the ECO's sign-off run
+   * - E2
+     - About 23 sinks hang on each ungated ``core_clk`` leaf of the release
+       layout. Seventeen PEAK registers on one leaf nearly double its load,
+       and scan hops into it from a neighbouring leaf keep about 7 ps of
+       hold in ``shift_fresh``.
+     - High
+     - The ECO hangs the registers on the register unit's existing
+       ``core_clk`` leaves, at most four on any one (five leaves), and adds
+       no leaf buffer. The clock report and hold in all four modes are run
+       again.
+     - Clock report and the ECO's sign-off run
+     - open: closed by the ECO's sign-off run
+   * - E3
+     - Copying the changed registers' fan-in cones and sweeping the old read
+       mux removes release 1.0 cells, and the 17 registers join the clock
+       tree, so the frozen check fails.
+     - High
+     - The patch enters at the D pins of the read-answer register. The
+       release D net stays and feeds the patch, so no release cell is
+       removed. The frozen table keeps ports, pins, pin order, outline,
+       placement and clock tree, lists the PEAK registers under ``except``
+       and bounds cells resized at 0.
+     - Frozen check and goals of the ECO's sign-off run
+     - open: closed by the ECO's sign-off run
+   * - E4
+     - The router moves neighbouring nets and the clock trunks whatever
+       their wire type, and a pin without access point (DRT-1231) can force
+       untouched nets to be ripped up, as the trunk repair saw on layouts 7
+       and 8.
+     - Medium
+     - The ECO route holds every unchanged net as a special net, with
+       keep-outs beside the trunks, and releases only the nets over a new
+       cell whose pin the router finds shut in, or that break a rule
+       against a new pin. The trunk check of the trunk repair stage is run
+       again. The goals were set from the patch before the first round.
+     - Clock-layer and trunk-spacing checks, and the frozen figures of the
+       ECO's sign-off run
+     - open: closed by the ECO's sign-off run
+   * - E5
+     - A ``core_clk`` register inserted next to a ``reg_clk`` register of
+       the register unit's chain gives an unlatched hop, with ``reg_clk``
+       arriving about 159 ps and ``core_clk`` about 242 ps at FF, and shift
+       hold fails by 60 to 80 ps.
+     - Medium
+     - The release chains never mix the clocks: chains 0 to 14 hold only
+       ``core_clk`` registers and chain 15 only ``reg_clk`` ones, with no
+       lockup latch. Each new register goes ahead of a ``core_clk``
+       register on its own leaf.
+     - Scan shift simulation and shift-mode hold of the ECO's sign-off run
+     - open: closed by the ECO's sign-off run
 
 Lesser remarks adopted:
 

@@ -9,6 +9,10 @@ connection, counter or register. The testbench is written from it. The
 internal design is in the specification (``doc/plan.rst``), cited below as
 *plan*.
 
+Release 1.0 is the base of this document. Revision 2 adds the PEAK
+register and sets the revision field of ID to 0x02, and every rule that
+holds only for it is marked so.
+
 Cycle *n* is the ``core_clk`` period that begins at rising edge *n*. Bit
 fields are given LSB first, and all arithmetic wraps at the width of its
 field unless a rule says otherwise.
@@ -416,8 +420,9 @@ ignored, and bits not listed read 0 and ignore writes.
    * - 0x000
      - ID
      - RO
-     - [31:16] 0x475A, [15:8] 0x01, [7:0] LANES. 0x475A0104 at
-       LANES = 4.
+     - [31:16] 0x475A, [15:8] the revision, [7:0] LANES. The revision is
+       0x01 in release 1.0 and 0x02 in revision 2, so the register reads
+       0x475A0104 and 0x475A0204 at LANES = 4.
    * - 0x001
      - CTRL
      - RW
@@ -432,6 +437,12 @@ ignored, and bits not listed read 0 and ignore writes.
      - [0] zeroed: the contexts have been cleared since the last core reset.
        [1] idle: no lock is held and the egress is empty. [14:8] locks held
        (0 to 64). [25:16] events parked (0 to 512).
+   * - 0x003
+     - PEAK
+     - RO
+     - Revision 2 only (release 1.0 reads 0). [14:8] the most locks held at
+       once and [25:16] the most events parked at once since the last core
+       reset or clear. See Peak occupancy.
    * - 0x010
      - EVENTS_LO
      - RO
@@ -498,6 +509,32 @@ Each counter has its own 16-bit snapshot. A read of a LO word returns bits
 [31:0] of the counter and stores bits [47:32] of the same value in that
 counter's snapshot. A read of the HI word returns the snapshot. A snapshot is
 0 after a core reset and is not changed by a clear.
+
+Peak occupancy
+--------------
+
+PEAK (revision 2) gives software the high-water marks of the lock table and
+the parking lists, which a poll of STATUS at the register port's rate misses
+in a burst. Each field holds the highest value that the STATUS field at the
+same bit positions has taken since the last core reset or clear. The rules
+below are exact, and the testbench checks them.
+
+- Both fields are sampled in one cycle, the cycle in which the read is
+  performed, as STATUS is.
+- PEAK covers the occupancy up to the cycle before the read. A rise in the
+  read's own cycle shows in STATUS at once and in PEAK from the next read,
+  so a PEAK read may be lower than a STATUS read of the same cycle but never
+  lower than one of an earlier cycle since the clear.
+- A clear (CTRL bit 1) sets both fields to 0, and from the next cycle they
+  follow the occupancy again. Reads and clears are accesses of the register
+  port, which performs one at a time, so a read never meets a clear in one
+  cycle. A read after the clear's ``rp_ack`` returns at least the occupancy
+  of every cycle from the one after the clear to the one before the read.
+- A core reset sets both fields to 0. A ``reg_clk`` reset alone leaves PEAK
+  unchanged, as it leaves the counters.
+- The locks field is a total over the table. A set whose four ways are all
+  held stalls the lock check (counted in STALLS) while the total may be as
+  low as 4, so a full set shows only in STALLS.
 
 Context read
 ------------
@@ -687,6 +724,11 @@ Where requests meet
      - STATUS is sampled in the cycle in which the access is performed. Its
        counts may be any value that the block passed through during the
        access.
+   * - PEAK read and traffic (revision 2)
+     - PEAK is sampled in the cycle in which the access is performed, and
+       holds the highest occupancy up to the cycle before. A PEAK read
+       returns at least each count of every earlier STATUS read since the
+       last clear or core reset, and at most the capacity (64 and 512).
    * - Context read and updates of its connection
      - The read returns the context left by a prefix of the connection's
        events, never a mix of two updates. Which events the prefix holds
@@ -739,15 +781,15 @@ may be asserted and released in any order.
    * - ``core_rst_n`` alone
      - ``ev_ready``, ``res_valid`` and ``rp_ack`` fall at once and stay low.
        Events and results in the block are discarded. Counters, snapshots,
-       CTRL, the opcode rows and CTX_CONN return to their reset values, a
+       PEAK (revision 2), CTRL, the opcode rows and CTX_CONN return to their reset values, a
        pending context read is abandoned, and every context is zeroed. ``ev_ready`` rises after zeroing (see Latencies).
        Register accesses resume once both sides of the handshake have left
        reset, two edges of each clock after the release, and they are served
        during zeroing.
    * - ``reg_rst_n`` alone
      - ``rp_ack`` falls at once and the register handshake returns to idle.
-       Events, results, counters, snapshots, CTRL, the opcode rows and a
-       pending or finished context read are not affected. The read goes on
+       Events, results, counters, snapshots, PEAK (revision 2), CTRL, the
+       opcode rows and a pending or finished context read are not affected. The read goes on
        in the ``core_clk`` domain, and done rises as without the reset.
    * - Both
      - The effects of both. Each side of the register handshake stays in

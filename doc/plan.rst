@@ -949,3 +949,62 @@ scoreboard follows the reference model. Its runs are:
 
 Each finding of the design review has a run or an assertion, listed in
 ``doc/design_review.rst``.
+
+Revision 2
+==========
+
+Release 1.0 (commit ``bbd2442``, layout 13) is the base of every change
+until a new base release is declared. Revision 2 adds the PEAK register and
+sets the revision field of ID to 0x02 (``doc/interface.rst``, Peak
+occupancy). It is an ECO on release 1.0's final database. The release RTL,
+testbench and flow stay as they are, so make still builds release 1.0, and
+``eco/1-peak/`` holds the change:
+
+- ``rtl.patch``, ``tb.patch`` and ``model.patch`` make the revision 2 copy
+  of the RTL, the testbench and the reference model in the build folder.
+  The RTL change lies in ``grz_regs`` on ``core_clk``: two registers of 7
+  and 10 bits that keep the highest ``locks_held`` and ``events_parked``
+  since a core reset or clear, and a read of them at 0x003.
+- ``peak_patch.sv`` is the same change as it enters release 1.0's netlist.
+  It reads the access, occupancy and reset synchronizer registers of the
+  release netlist, and drives bits [14:8] and [25:16] of the read-answer
+  register's D pins. The release D of those bits becomes an input of the
+  patch, so no release cell loses its load or is removed. The release D
+  reads 0 at 0x003 and in handshake reset, so the PEAK fields are ORed onto
+  it, and the late read-mux path passes one gate.
+- ``insert.tcl``, ``route.tcl``, ``repair.tcl`` and ``finish.tcl`` are the
+  ECO stages, described below. Equivalence compares the ECO's netlist with
+  the patched RTL synthesized again.
+
+The ECO stages run on release 1.0's final database and write their own
+databases (``eco_1_insert.odb`` to ``eco_final.odb``) in ``build/eco1``:
+
+- Insert. The patch module is synthesized alone and its cells are added
+  under new names, with the 17 registers as scan flops of the patched RTL's
+  names. The 12 address registers feed the read mux's late paths with 40
+  to 60 ps of slack, so the patch taps each through a buffer placed beside
+  it. Cells that drive an answer D pin are placed beside that register, and
+  the others at the mean place of their nets, weighted by one over fanout.
+  The registers hang on the register unit's ungated ``core_clk`` leaves, at
+  most four a leaf, and each enters a ``core_clk`` chain just ahead of a
+  register of its own leaf. Release cells are locked while the new cells
+  are legalized into the gaps of the removed fill, and limits and timing
+  are repaired on placement estimates with every release cell and
+  unchanged net untouchable.
+- Route. Only the changed nets are routed. Every other net is held as a
+  special net, with keep-outs beside the trunks as in the detailed-route
+  stage. Where the router finds a new pin shut in by held wire, the held
+  nets over that cell are routed again, and so are held nets that break a
+  rule against a new wire. The trunk check of the trunk repair stage runs
+  again and must find no trunk below M6.
+- Repair. Timing on the extracted wires is repaired with the same holds,
+  so that only the new cells and the changed nets can change.
+- Finish. The gaps are filled and the DEF, netlist and GDS are written.
+
+The ECO's sign-off configuration, ``signoff/grazer_eco1.toml``, includes
+the same locked limits and has a [frozen] table whose start is release
+1.0's final DEF. It keeps ports, pins, pin order, outline, placement and
+clock tree, and lists the 17 PEAK registers as the only new clock sinks.
+Its goals were set from the patch module before the first round of the ECO
+stage: cells added at most 216 and nets rerouted at most 326 (twice the
+module's 108 cells and 163 nets), and no cell removed, resized or moved.
