@@ -200,12 +200,13 @@ $(VIEWS_DIR)/views.done: $(VIEWS_INPUT) $(VIEWS_SCRIPTS)
 
 # COMMITTED VIEWS
 # views/ keeps the abstract, the timing models and the pin order of the
-# layout under sign-off, and signoff's rebuilt check compares them with
-# VIEWS_DIR.
+# layout under sign-off (revision 2, make eco-views-update), and
+# views/release-1.0/ those of release 1.0. signoff's rebuilt check compares
+# them with the views just built.
+VIEW_FILES := grazer.lef grazer.pins grazer_SS_aged.lib grazer_SS_fresh.lib grazer_FF_aged.lib grazer_FF_fresh.lib
 .PHONY: views-update
 views-update: views
-	cp $(VIEWS_DIR)/grazer.lef $(VIEWS_DIR)/grazer.pins $(VIEWS_DIR)/grazer_SS_aged.lib $(VIEWS_DIR)/grazer_SS_fresh.lib \
-	  $(VIEWS_DIR)/grazer_FF_aged.lib $(VIEWS_DIR)/grazer_FF_fresh.lib views/
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) views/release-1.0/
 
 # TIMING MODEL CHECK
 # Each model is read under a wrapper that drives and captures every port from

@@ -6,7 +6,7 @@
 # ECO_FINAL_DIR links the final files under the release's names, so that the
 # views, hand-off and own checks of the Makefile serve the ECO too.
 .PHONY: eco-src eco-synth eco-insert eco-route eco-repair eco-final eco-flow-result eco-equiv eco-bench eco-views eco-check \
-  eco-own-checks eco-handoff
+  eco-own-checks eco-handoff eco-views-update
 
 ECO_DIR := eco/1-peak
 ECO_BUILD_DIR ?= build/eco1
@@ -112,6 +112,9 @@ ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_FINAL_DIR) RELEASE_BUILD_DIR=$(RELEASE_BUILD_
 
 eco-views: $(ECO_BUILD_DIR)/eco_final.gds
 	$(ECO_MAKE) views
+
+eco-views-update: eco-views
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/
 
 eco-check: $(ECO_BUILD_DIR)/eco_final.gds
 	@mkdir -p $(ECO_BUILD_DIR)/checks
