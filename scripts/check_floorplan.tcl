@@ -16,6 +16,7 @@ set pin_layers {west {M4 M6} south {M5 M7} north {M5 M7}}
 set chains 16
 
 source $::env(LAYOUT_HOOKS)
+source [file dirname [info script]]/../flow/clock_wires.tcl
 set platform $::env(PLATFORM_DIR)
 set floorplan_def $::env(FLOORPLAN_DEF)
 set placed_def $::env(PLACED_DEF)
@@ -90,10 +91,13 @@ foreach net [$block getNets] {
       }
     }
   }
+  # Routed wire is read piece by piece, because the box of a net that runs
+  # round the notch overlaps it.
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach box [$wire getGeometry] {
-      if {[overlap $box $nx0 $ny0 $nx1 $ny1]} {
+  if {$wire ne "NULL" && [overlap [$wire getBBox] $nx0 $ny0 $nx1 $ny1]} {
+    foreach segment [wire_segments $wire] {
+      lassign $segment layer x0 y0 x1 y1
+      if {max($x0, $x1) > $nx0 && min($x0, $x1) < $nx1 && max($y0, $y1) > $ny0 && min($y0, $y1) < $ny1} {
         lappend inside "[$net getName] wire"
         break
       }
@@ -205,9 +209,8 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach box [$wire getGeometry] {
-      set layer [$box getTechLayer]
-      if {[$layer getType] eq "ROUTING" && [$layer getName] ni $signal_layers} {
+    foreach segment [wire_segments $wire] {
+      if {[lindex $segment 0] ni $signal_layers} {
         lappend high [$net getName]
         break
       }
