@@ -124,7 +124,9 @@ foreach cell $patch_cells {
   lassign $cell name master pins
   if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|SL)$} $master -> drive vt]} {
     set master SDFHx${drive}_ASAP7_75t_$vt
-    set inst_name "u_regs.$name"
+    # The database keeps bus brackets in instance names escaped, as the
+    # release registers have them; unescaped, the DEF reads them as a bus.
+    set inst_name "u_regs.[string map {\[ \\\[ \] \\\]} $name]"
   } elseif {[regexp {^_([0-9]+)_$} $name -> number]} {
     set inst_name "eco1_$number"
   } else {
