@@ -39,13 +39,41 @@ proc inst_centre {inst} {
 # RELEASE NETS OF THE PATCH'S INPUTS
 # The patch reads registers and gates that keep their RTL names in the
 # release netlist. A register's net is its QN, so the patch takes those
-# inputs inverted. test_mode is taken behind its port buffer.
+# inputs inverted.
 set port_nets [dict create]
 set test_mode_loads [[[$block findBTerm test_mode] getNet] getITerms]
 if {[llength $test_mode_loads] != 1} {
   error "eco insert: test_mode has [llength $test_mode_loads] loads at its port, one buffer expected"
 }
-dict set port_nets test_mode [[[[lindex $test_mode_loads 0] getInst] findITerm Y] getNet]
+
+# test_mode is held by case analysis in every mode, so the repair leaves its
+# slew alone. The patch takes it from the branch of its buffer tree whose
+# driver lies nearest the core reset synchronizer, which the patch also
+# reads, rather than from the port buffer 75 um away (4 pins at 169 ps of
+# slew, signoff electrical on the first ECO layout).
+set reset_centre [inst_centre [find_inst u_core_reset_sync.u_bypass_gate]]
+set tree [list [[[lindex $test_mode_loads 0] getInst] findITerm Y]]
+set best_net NULL
+set best_distance 0
+while {[llength $tree]} {
+  set driver [lindex $tree 0]
+  set tree [lrange $tree 1 end]
+  set net [$driver getNet]
+  lassign [inst_centre [$driver getInst]] x y
+  set distance [expr {abs($x - [lindex $reset_centre 0]) + abs($y - [lindex $reset_centre 1])}]
+  if {$best_net eq "NULL" || $distance < $best_distance} {
+    set best_net $net
+    set best_distance $distance
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend tree [$inst findITerm Y]
+    }
+  }
+}
+puts "eco insert: test_mode taken from [$best_net getName], driver [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]] um from the reset synchronizer"
+dict set port_nets test_mode $best_net
 dict set port_nets core_bypass_n [pin_net u_core_reset_sync.u_bypass_gate Y]
 dict set port_nets core_second_n [pin_net {u_core_reset_sync.second$_DFF_PN0_} QN]
 dict set port_nets reg_bypass_n [pin_net u_reg_reset_to_core.u_bypass_gate Y]
