@@ -349,9 +349,10 @@ flow-result-test:
 # reset-sim-test holds the opcode table's clock gate closed while the core is
 # in reset and passes only if the check then reports unknown outputs.
 RESET_SIM_DIR ?= build/reset-sim
+RESET_SIM_TB ?= tb/reset_four_state_tb.sv
 RESET_SIM_FILES = $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v tb/reset_four_state_tb.sv
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(RESET_SIM_TB)
 
 reset-sim:
 	@mkdir -p $(RESET_SIM_DIR)

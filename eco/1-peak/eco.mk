@@ -108,7 +108,8 @@ eco-bench: $(ECO_BUILD_DIR)/src/applied
 # The Makefile's targets run on the ECO's final files. The floorplan check
 # reads the release floorplan and the ECO's final placement.
 ECO_MAKE = $(MAKE) BUILD_DIR=$(ECO_FINAL_DIR) RELEASE_BUILD_DIR=$(RELEASE_BUILD_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_INPUT=$(ECO_BUILD_DIR)/eco_final.gds \
-  CHECKS_DIR=$(ECO_BUILD_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" RESET_SIM_DIR=$(ECO_BUILD_DIR)/reset-sim
+  CHECKS_DIR=$(ECO_BUILD_DIR)/checks RTL_FILES="$(ECO_RTL_FILES)" RESET_SIM_DIR=$(ECO_BUILD_DIR)/reset-sim \
+  RESET_SIM_TB=$(ECO_BUILD_DIR)/src/tb/reset_four_state_tb.sv
 
 eco-views: $(ECO_BUILD_DIR)/eco_final.gds
 	$(ECO_MAKE) views

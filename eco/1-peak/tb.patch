@@ -926,3 +926,16 @@ index 2dd993d..142f21d 100644
        default:        fail($sformatf("unknown test %s", test_name));
      endcase
  
+diff --git a/tb/reset_four_state_tb.sv b/tb/reset_four_state_tb.sv
+index ee7cd69..5534fa9 100644
+--- a/tb/reset_four_state_tb.sv
++++ b/tb/reset_four_state_tb.sv
+@@ -9,7 +9,7 @@ module reset_four_state_tb;
+   localparam int  RESULT_LIMIT = 300;
+   localparam int  ACK_LIMIT = 20;                // reg_clk cycles
+   localparam int  TAIL_CYCLES = 100;
+-  localparam logic [31:0] ID_VALUE = {16'h475A, 8'h01, 8'(LANES)};
++  localparam logic [31:0] ID_VALUE = {16'h475A, 8'h02, 8'(LANES)};
+ 
+   // PLUSARGS
+   // +reset_ns=N changes the length of every reset pulse, and +fault=table_gate
