@@ -246,7 +246,8 @@ A finding stays open until the run or check that covers it passes.
        document (Peak occupancy) says that a full set shows only in STALLS.
      - Directed case of the set_full run, which fills set 0 and a random
        set and checks PEAK and STALLS together
-     - open: passes on the patched RTL, closed by the ECO's sign-off run
+     - closed: the patched bench passes (CI, and the sign-off run of
+       commit 70cb442)
    * - E2
      - About 23 sinks hang on each ungated ``core_clk`` leaf of the release
        layout. Seventeen PEAK registers on one leaf nearly double its load,
@@ -258,7 +259,8 @@ A finding stays open until the run or check that covers it passes.
        no leaf buffer. The clock report and hold in all four modes are run
        again.
      - Clock report and the ECO's sign-off run
-     - open: closed by the ECO's sign-off run
+     - open: the clock report passes on the ECO layout; hold in all four
+       modes awaits a whole sign-off run of the final ECO layout
    * - E3
      - Copying the changed registers' fan-in cones and sweeping the old read
        mux removes release 1.0 cells, and the 17 registers join the clock
@@ -270,7 +272,8 @@ A finding stays open until the run or check that covers it passes.
        placement and clock tree, lists the PEAK registers under ``except``
        and bounds cells resized at 0.
      - Frozen check and goals of the ECO's sign-off run
-     - open: closed by the ECO's sign-off run
+     - closed: frozen passes and the goals hold (182 added, 0 removed,
+       resized or moved, 279 nets rerouted; commit 1d730bc)
    * - E4
      - The router moves neighbouring nets and the clock trunks whatever
        their wire type, and a pin without access point (DRT-1231) can force
@@ -284,7 +287,8 @@ A finding stays open until the run or check that covers it passes.
        again. The goals were set from the patch before the first round.
      - Clock-layer and trunk-spacing checks, and the frozen figures of the
        ECO's sign-off run
-     - open: closed by the ECO's sign-off run
+     - closed: both checks pass on the ECO layout, no trunk left M6 and
+       M7, and the rerouted nets stay within the goal
    * - E5
      - A ``core_clk`` register inserted next to a ``reg_clk`` register of
        the register unit's chain gives an unlatched hop, with ``reg_clk``
@@ -296,7 +300,8 @@ A finding stays open until the run or check that covers it passes.
        lockup latch. Each new register goes ahead of a ``core_clk``
        register on its own leaf.
      - Scan shift simulation and shift-mode hold of the ECO's sign-off run
-     - open: closed by the ECO's sign-off run
+     - open: the scan shift passes through all 16 chains (20,686 flops);
+       shift-mode hold awaits a whole sign-off run of the final ECO layout
 
 Lesser remarks adopted:
 

@@ -14,6 +14,36 @@ and its release sign-off run; the comparisons of the timing models and the
 written constraints with flat timing were made on the views of that run.
 
 
+Revision 2
+==========
+
+Revision 2 is an ECO on release 1.0's final layout (``doc/plan.rst``,
+Revision 2). It adds the read-only PEAK register at 0x003 and sets ID
+[15:8] to 0x02 (``doc/interface.rst``, Registers). For integration:
+
+- The outline, the pins, their layers, positions and order, and the
+  abstract are those of release 1.0. ``views/grazer.lef`` and
+  ``views/grazer.pins`` equal ``views/release-1.0/``.
+- Every release 1.0 cell keeps its place and the clock tree keeps its
+  buffers. The 17 PEAK registers are new sinks on five of the register
+  unit's ``core_clk`` leaves, so the figures of the clock report move by
+  fractions of a picosecond.
+- The timing models differ from release 1.0's by the added cell area and on
+  the ``core_rst_n`` arcs, which now also reach the PEAK registers through
+  the patch's reset gates (up to 7 ps in the SS aged model). Every other
+  port arc is within 0.6 ps.
+- The constraints are unchanged (``flow/grazer.sdc``), and the written SDC
+  of revision 2 is made by the same script from the ECO's layout.
+
+Revision 2's scan chains hold 20,686 flops (17 more), so the tester's
+patterns change. Chains 0 to 14 held 1,373 or 1,374 flops each, and now
+hold up to 1,386 (chain 3, which took 13 of the new flops).
+
+Figures in the sections below are release 1.0's unless they name revision
+2. The run records of revision 2 are ``runs/2026-12-25-eco-1.rst`` and
+``runs/2026-12-25-eco-signoff.rst``.
+
+
 Outline and placement
 =====================
 

@@ -983,12 +983,15 @@ databases (``eco_1_insert.odb`` to ``eco_final.odb``) in ``build/eco1``:
   under new names, with the 17 registers as scan flops of the patched RTL's
   names. The 12 address registers feed the read mux's late paths with 40
   to 60 ps of slack, so the patch taps each through a buffer placed beside
-  it. Cells that drive an answer D pin are placed beside that register, and
+  it. ``test_mode`` is taken from the branch of its buffer tree nearest the
+  core reset synchronizer, because case analysis holds it and no repair
+  mends its slew. Cells that drive an answer D pin are placed beside that register, and
   the others at the mean place of their nets, weighted by one over fanout.
   The registers hang on the register unit's ungated ``core_clk`` leaves, at
   most four a leaf, and each enters a ``core_clk`` chain just ahead of a
   register of its own leaf. Release cells are locked while the new cells
-  are legalized into the gaps of the removed fill, and limits and timing
+  are legalized into the gaps of the removed fill, with a free site on each
+  side of every new cell, and limits and timing
   are repaired on placement estimates with every release cell and
   unchanged net untouchable.
 - Route. Only the changed nets are routed. Every other net is held as a

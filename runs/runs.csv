@@ -30,3 +30,8 @@ layout-13-release,2026-12-24,05ca6ca,signoff --release (clean clone),13.2,0,5.5,
 layout-13-b13,2026-12-24,05ca6ca,signoff bench --record,,,,,,,,bench figures recorded
 layout-13-x13,2026-12-24,4fa9976,signoff exceptions --record,,,,,,,,excepted endpoints 584 recorded
 release-1.0,2026-12-24,bbd2442,signoff --release (make signoff in a clean clone),13.2,0,5.5,,0,15869,104185,SIGNOFF PASS; 30 checks passed; every own check passed; 173 minutes; release 1.0
+eco1-rounds-1-5,2026-12-25,52a130f,ECO stages by hand on layout 13 (build/eco-dev),-216.7 to +2.54,,6.36,,,,186,rounds 1 to 5 of runs/2026-12-25-eco-1.rst; router stage timing
+eco1-round-7,2026-12-25,70cb442,ECO stages through make (repair stage),2.54,0,6.37,,0,,186 added,router check clean; frozen passed; 281 nets rerouted
+eco1-partial-70cb442,2026-12-25,70cb442,signoff --only parasitics electrical slack clocks,13.2,0,5.5,,,,,slack passed in 4 modes at 3 corners; electrical failed (test_mode slew 169 ps)
+eco1-clone-70cb442,2026-12-25,70cb442,make signoff --record in a clean clone,,,,,,,,not finished: 15 checks passed (lock rebuilt size structure bench design coverage equiv grid frozen lvs rtl crossings placement macros); own checks stopped at reset-sim (release testbench ID 0x01)
+eco1-partial-1d730bc,2026-12-25,1d730bc,signoff --only parasitics electrical frozen goals,,,,,,,182 added,electrical and parasitics passed; frozen passed; 279 nets rerouted
