@@ -37,7 +37,7 @@ Revision 2). It adds the read-only PEAK register at 0x003 and sets ID
 
 Revision 2's scan chains hold 20,686 flops (17 more), so the tester's
 patterns change. Chains 0 to 14 held 1,373 or 1,374 flops each, and now
-hold up to 1,386 (chain 3, which took 13 of the new flops).
+hold up to 1,386 (chain 3, which took 12 or 13 of the new flops).
 
 Figures in the sections below are release 1.0's unless they name revision
 2. The run records of revision 2 are ``runs/2026-12-25-eco-1.rst`` and
