@@ -330,8 +330,8 @@ model:
 
 docs:
 	mkdir -p build/docs
-	for file in README.rst doc/*.rst model/README.rst tools/README.rst views/README.rst; do \
-	  python3 -m docutils --halt=warning $$file build/docs/$$(basename $$file .rst).html || exit 1; \
+	for file in README.rst doc/*.rst model/README.rst tools/README.rst views/README.rst eco/1-peak/unit/README.rst; do \
+	  python3 -m docutils --halt=warning $$file build/docs/$$(echo $$file | tr / _).html || exit 1; \
 	done
 
 # FLOW RESULT
@@ -370,9 +370,10 @@ own-checks: final check scan-sim slvt-share clock-layers clock-spacing clock-rep
 own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test clock-spacing-test clock-report-test reset-sim-test flow-result-test cell-origin-test
 
 # CI builds release 1.0 to its final views and runs the revision 2 ECO on
-# it through routing and its repair, with equivalence and the testbench of
-# the patched copy.
-ci: docs bench check-test early route flow-result final equiv own-checks-test eco-bench eco-flow-result eco-equiv
+# it through routing and its repair, with equivalence, the testbench of
+# the patched copy and the unit testbench of PEAK with its faults.
+ci: docs bench check-test early route flow-result final equiv own-checks-test eco-bench eco-flow-result eco-equiv \
+  eco-unit eco-unit-test
 
 # SIGN-OFF OF REVISION 2
 # make signoff builds release 1.0's database, runs the ECO on it and signs
@@ -401,3 +402,4 @@ signoff-release-1.0: final views
 	  || status=1; exit $$status
 
 include eco/1-peak/eco.mk
+include eco/1-peak/unit/unit.mk

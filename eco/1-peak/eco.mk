@@ -122,7 +122,7 @@ eco-check: $(ECO_BUILD_DIR)/eco_final.gds
 	FLOORPLAN_DEF=$(RELEASE_BUILD_DIR)/2_floorplan.def PLACED_DEF=$(ECO_FINAL_DIR)/8_final.def \
 	  $(CHECK_RUN) -log $(ECO_BUILD_DIR)/checks/check_floorplan.log scripts/check_floorplan.tcl
 
-eco-own-checks: eco-check eco-views
+eco-own-checks: eco-check eco-views eco-unit
 	$(ECO_MAKE) scan-sim slvt-share clock-layers clock-spacing clock-report reset-sim views-check sdc-check
 
 # HAND-OFF OF REVISION 2
