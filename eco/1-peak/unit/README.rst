@@ -23,3 +23,4 @@ Limitations:
 - The bench does not show that the block reaches 64 locks or 512 parked events at its own ports, because it drives the lock table directly.
 - The waiter queue is tied off and the dispatch room is fixed at 4 entries, so a wake is never delayed and a new event never waits for room.
 - Only LANES = 5 is run, and the egress is always empty.
+- A park onto a list whose tail lies in the macro half that a wake is reading waits for that cycle (``way_conflict``). With wakes every cycle into half 0, where the bench's lists all lay, a park waited more than 40 cycles, so the mixed phase spaces wakes every third cycle. In the block the wait has a bound, because the held event stops the lock check from taking new events, no new event is parked meanwhile, and every wake uses up one of at most 512 parked waiters. That bound is from reading the RTL, and no bench measures the longest wait.
