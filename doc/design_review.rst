@@ -246,8 +246,8 @@ A finding stays open until the run or check that covers it passes.
        document (Peak occupancy) says that a full set shows only in STALLS.
      - Directed case of the set_full run, which fills set 0 and a random
        set and checks PEAK and STALLS together
-     - closed: the patched bench passes (CI, and the sign-off run of
-       commit 70cb442)
+     - closed: the patched bench passes (CI, and the sign-off runs of
+       commits 70cb442 and d7d92c4)
    * - E2
      - About 23 sinks hang on each ungated ``core_clk`` leaf of the release
        layout. Seventeen PEAK registers on one leaf nearly double its load,
@@ -259,8 +259,9 @@ A finding stays open until the run or check that covers it passes.
        no leaf buffer. The clock report and hold in all four modes are run
        again.
      - Clock report and the ECO's sign-off run
-     - open: the clock report passes on the ECO layout; hold in all four
-       modes awaits a whole sign-off run of the final ECO layout
+     - closed: the clock report passes on the ECO layout, and the
+       clean-clone sign-off run of commit d7d92c4 passed hold in all four
+       modes at SS, TT and FF (worst +5.5 ps, as release 1.0)
    * - E3
      - Copying the changed registers' fan-in cones and sweeping the old read
        mux removes release 1.0 cells, and the 17 registers join the clock
@@ -300,8 +301,9 @@ A finding stays open until the run or check that covers it passes.
        lockup latch. Each new register goes ahead of a ``core_clk``
        register on its own leaf.
      - Scan shift simulation and shift-mode hold of the ECO's sign-off run
-     - open: the scan shift passes through all 16 chains (20,686 flops);
-       shift-mode hold awaits a whole sign-off run of the final ECO layout
+     - closed: the scan shift passes through all 16 chains (20,686
+       flops), and the clean-clone sign-off run of commit d7d92c4 passed
+       shift-mode hold (+5.5 ps aged, +7.1 ps fresh, at FF)
 
 Lesser remarks adopted:
 
