@@ -36,3 +36,4 @@ eco1-partial-70cb442,2026-12-25,70cb442,signoff --only parasitics electrical sla
 eco1-clone-70cb442,2026-12-25,70cb442,make signoff --record in a clean clone,,,,,,,,not finished: 15 checks passed (lock rebuilt size structure bench design coverage equiv grid frozen lvs rtl crossings placement macros); own checks stopped at reset-sim (release testbench ID 0x01)
 eco1-partial-1d730bc,2026-12-25,1d730bc,signoff --only parasitics electrical frozen goals,,,,,,,182 added,electrical and parasitics passed; frozen passed; 279 nets rerouted
 eco1-clone-d7d92c4,2026-12-25,d7d92c4,make signoff --record in a clean clone,13.2,0,5.5,,0,15890,104367 placed (182 added),SIGNOFF PASS grazer-eco1 (31 passed; antenna levels record n/a); every own check passed; 128 min
+release-1.1,2026-12-25,176ca14,make signoff --release in a clean clone,13.2,0,5.5,,0,15890,104367 placed (182 added),SIGNOFF PASS grazer-eco1 --release (32 passed; antenna levels n/a); record 20 of 20; every own check passed; 150 min
