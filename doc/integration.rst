@@ -283,9 +283,9 @@ Scan
 The block has full scan in 16 chains, shifted at up to 100 MHz on both
 clocks. On layout 13 they hold 20,669 scan flops and shift in 1,474
 cycles (``make scan-sim`` in the release run); on layout 8 they held 20,357,
-with chains 0 to 14 of 1,352 or 1,353 flops and chain 15 of 66. The ``reg_clk`` flops sit in one
-chain behind a lockup latch, so in shift both clocks must be driven in
-phase from the tester's shift clock.
+with chains 0 to 14 of 1,352 or 1,353 flops and chain 15 of 66. Chains 0 to
+14 hold the ``core_clk`` flops and chain 15 the ``reg_clk`` flops alone, so no
+chain crosses between the clocks and none has a lockup latch.
 The chain lengths and order are in the scan report of the hand-off. The SRAMs
 are not on the chains.
 

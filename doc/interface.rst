@@ -146,7 +146,8 @@ Event and result ports
 
 Both are valid/ready ports on ``core_clk``. A transfer happens at a rising
 edge at which valid and ready are both 1. The sender must hold valid and data
-stable until the transfer, and ready may change at any time.
+stable until the transfer, and may drop valid while ``core_rst_n`` is
+asserted. Ready may change at any time.
 
 - ``ev_ready`` falls only when the ingress skid buffer is full, when
   CTRL.enable is 0, while ``core_rst_n`` is asserted, or until zeroing has
@@ -171,8 +172,10 @@ is in progress at a time.
 
 ``rp_ack`` rises at most 8 ``reg_clk`` cycles after the edge at which
 ``rp_req`` is first sampled high, and falls at most 2 ``reg_clk`` cycles after
-the edge at which ``rp_req`` is first sampled low. The exact counts depend on
-the phase of the two clocks. ``rp_rdata`` is not defined while ``rp_ack`` is
+the edge at which ``rp_req`` is first sampled low. When ``rp_req`` is high at
+the release of a reset, the 8 cycles count from the first ``reg_clk`` edge
+after the release of both pins. The exact counts depend on the phase of the
+two clocks. ``rp_rdata`` is not defined while ``rp_ack`` is
 0. An access is performed in the ``core_clk`` domain in one ``core_clk``
 cycle, after ``rp_req`` is first sampled high and before ``rp_ack`` rises.
 
@@ -421,8 +424,8 @@ ignored, and bits not listed read 0 and ignore writes.
      - ID
      - RO
      - [31:16] 0x475A, [15:8] the revision, [7:0] LANES. The revision is
-       0x01 in release 1.0 and 0x02 in revision 2, so the register reads
-       0x475A0104 and 0x475A0204 at LANES = 4.
+       0x01 in release 1.0 and 0x02 in revision 2, and LANES is 5, so the
+       register reads 0x475A0105 in release 1.0 and 0x475A0205 in revision 2.
    * - 0x001
      - CTRL
      - RW
@@ -436,7 +439,8 @@ ignored, and bits not listed read 0 and ignore writes.
      - RO
      - [0] zeroed: the contexts have been cleared since the last core reset.
        [1] idle: no lock is held and the egress is empty. [14:8] locks held
-       (0 to 64). [25:16] events parked (0 to 512).
+       (0 to 64), a lock being handed to a woken waiter included. [25:16]
+       events parked (0 to 512).
    * - 0x003
      - PEAK
      - RO
@@ -482,8 +486,8 @@ ignored, and bits not listed read 0 and ignore writes.
        A write starts a context read of connection ``rp_wdata[10:0]``
        unless a read is pending, in which case the whole write is ignored.
        [16] busy, read only: a context read is pending. [17] done, read
-       only: CTX_DATA holds the context of ``conn``. All fields are 0 after
-       a core reset.
+       only: CTX_DATA holds the context of ``conn``. Busy and done are never
+       1 together. All fields are 0 after a core reset.
    * - 0x028 + *n*
      - CTX_DATA[*n*], *n* = 0 to 7
      - RO
@@ -664,8 +668,9 @@ Latencies
        least 312 ``core_clk`` cycles after the release of ``core_rst_n``,
        returns done = 1.
    * - Progress
-     - While the block holds an accepted event and ``res_ready`` is 1, a
-       result is delivered at least once in every 1,000 ``core_clk`` cycles.
+     - While the block holds an accepted event, a result is delivered
+       within every 1,000 ``core_clk`` cycles in which ``res_ready`` is 1,
+       consecutive or not.
 
 The latency from an event to its result is not fixed, because it depends on
 lane choice, bank arbitration and parking. The testbench checks results by
@@ -703,10 +708,8 @@ Where requests meet
        ``rp_ack`` therefore returns at least the transfers counted after that
        ``rp_ack`` and at most those counted after the clear's ``rp_req``.
    * - Counter read while counting
-     - EVENTS and RESULTS return a value between the transfers counted when
-       ``rp_req`` was first sampled high and when ``rp_ack`` rose. PARKS and
-       STALLS depend on internal timing, and at the ports they only start at
-       0 and never decrease except by a clear or a wrap.
+     - Every counter returns a value between its counts when ``rp_req`` was
+       first sampled high and when ``rp_ack`` rose.
    * - LO and HI reads
      - HI returns bits [47:32] of the same 48-bit value whose bits [31:0]
        the last LO read of that counter returned, so LO then HI gives one

@@ -477,7 +477,8 @@ of events colliding, four lanes sustain about 0.85 events per cycle
 for requeued waiters and set-full stalls. At LANES = 2 the lanes alone fall
 below the 10% margin. LANES is the smallest count that meets 0.595 in the
 performance model and in the workload run, and within that the count whose
-first synthesis comes nearest 80,000 cells. It is planned at 4.
+first synthesis comes nearest 80,000 cells. It is 5
+(``runs/2026-12-23-lanes.rst``, LANES from the first synthesis).
 
 
 Sizes and margins
@@ -491,8 +492,8 @@ Sizes and margins
      - Size and reason
    * - Locks
      - 64, as 16 sets of 4 ways. At most 4 + 3 x LANES + 2 events are in
-       flight (dispatch, lane queues, completion pipeline), which is 18 at
-       LANES = 4. The remaining ways serve locks in HANDOFF and uneven sets.
+       flight (dispatch, lane queues, completion pipeline), which is 21 at
+       LANES = 5. The remaining ways serve locks in HANDOFF and uneven sets.
    * - Waiter count
      - 10 bits, 0 to 512, because one list can hold every slot.
    * - Parking slots
@@ -776,9 +777,9 @@ Test
 The block has full scan in 16 chains. Flops are swapped to ``SDFHx1`` by
 script after the floorplan and stitched by placement after the first global
 placement. At about 16,150 flops (estimate) a chain holds about 1,010 flops, so one load
-takes about 10 us at 100 MHz. A chain stays in one clock domain or crosses on
-a ``DLLx1`` lockup latch, and the ``reg_clk`` flops share one chain with
-``core_clk`` flops behind such a latch.
+takes about 10 us at 100 MHz. Chains 0 to 14 hold the ``core_clk`` flops and
+chain 15 the ``reg_clk`` flops alone, so no chain crosses between the clocks
+and none has a lockup latch.
 
 Flops with an asynchronous clear (the reset synchronizers and the crossing
 synchronizers) have no scan twin in the kit and stay off the chains, and no
@@ -968,10 +969,14 @@ testbench and flow stay as they are, so make still builds release 1.0, and
 - ``peak_patch.sv`` is the same change as it enters release 1.0's netlist.
   It reads the access, occupancy and reset synchronizer registers of the
   release netlist, and drives bits [14:8] and [25:16] of the read-answer
-  register's D pins. The release D of those bits becomes an input of the
-  patch, so no release cell loses its load or is removed. The release D
-  reads 0 at 0x003 and in handshake reset, so the PEAK fields are ORed onto
-  it, and the late read-mux path passes one gate.
+  register's D pins. Its access and occupancy inputs are the QN pins of
+  those registers, so they carry inverted values, and its reset inputs are
+  the inverted second stages and the test-mode bypass outputs of the two
+  synchronizers (``u_core_reset_sync`` and ``u_reg_reset_to_core``). The
+  release D of those bits becomes an input of the patch, so no release cell
+  loses its load or is removed. The release D reads 0 at 0x003 and in
+  handshake reset, so the PEAK fields are ORed onto it, and the late
+  read-mux path passes one gate.
 - ``insert.tcl``, ``route.tcl``, ``repair.tcl`` and ``finish.tcl`` are the
   ECO stages, described below. Equivalence compares the ECO's netlist with
   the patched RTL synthesized again.
