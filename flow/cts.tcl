@@ -321,26 +321,31 @@ foreach macro $macros {
   $buffer setPlacementStatus PLACED
 
   # A tap far from the macro loses its lead in the wire, so a lead under
-  # 70 ps is tried again from an earlier level of the tree.
+  # 70 ps is tried again from an earlier level of the tree. A tier without a
+  # free net leaves the buffer on the tap of the tier before, so the tap and
+  # its lead are kept apart from the tier's query.
+  set tap NULL
+  set lead 0.0
   foreach {earliest latest} {140.0 90.0 200.0 140.0 260.0 200.0} {
-    set source_net [tap_net $pin_x $pin_y [expr {$register_arrival - $earliest}] [expr {$register_arrival - $latest}]]
-    if {$source_net eq "NULL"} {
+    set candidate [tap_net $pin_x $pin_y [expr {$register_arrival - $earliest}] [expr {$register_arrival - $latest}]]
+    if {$candidate eq "NULL"} {
       continue
     }
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm A] connect $candidate
     estimate_parasitics -placement
+    set tap $candidate
     set lead [expr {$register_arrival - [get_property [get_pins "[$macro getName]/clk"] arrival_max_rise]}]
     if {$lead >= 70.0} {
       break
     }
   }
-  if {[[$buffer findITerm A] getNet] eq "NULL"} {
+  if {$tap eq "NULL"} {
     error "cts: no tree net serves as a tap for [$macro getName]"
   }
-  dict incr taps [$source_net getName]
+  dict incr taps [$tap getName]
   puts [format "cts: %s on %s, %.1f ps ahead of its registers at %.1f ps" [$macro getName] \
-    [$source_net getName] $lead $register_arrival]
+    [$tap getName] $lead $register_arrival]
 }
 global_connect
 detailed_placement
