@@ -787,8 +787,8 @@ may be asserted and released in any order.
        PEAK (revision 2), CTRL, the opcode rows and CTX_CONN return to their reset values, a
        pending context read is abandoned, and every context is zeroed. ``ev_ready`` rises after zeroing (see Latencies).
        Register accesses resume once both sides of the handshake have left
-       reset, two edges of each clock after the release, and they are served
-       during zeroing.
+       reset, two ``reg_clk`` edges and three ``core_clk`` edges after the
+       release, and they are served during zeroing.
    * - ``reg_rst_n`` alone
      - ``rp_ack`` falls at once and the register handshake returns to idle.
        Events, results, counters, snapshots, PEAK (revision 2), CTRL, the
