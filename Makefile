@@ -310,7 +310,7 @@ check-test:
 SIGNOFF_CONFIG := signoff/grazer.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench early equiv model docs ci signoff signoff-release-1.0 flow-result flow-result-test reset-sim reset-sim-test own-checks own-checks-test
+.PHONY: bench early equiv model docs ci signoff signoff-release-1.1 signoff-release-1.0 flow-result flow-result-test reset-sim reset-sim-test own-checks own-checks-test
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff-bench
@@ -373,18 +373,30 @@ own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test cloc
 # it through routing and its repair, with equivalence, the testbench of
 # the patched copy and the unit testbench of PEAK with its faults.
 ci: docs bench check-test early route flow-result final equiv own-checks-test eco-bench eco-flow-result eco-equiv \
-  eco-unit eco-unit-test
+  eco-unit eco-unit-test eco2-bench eco2-flow-result eco2-equiv reg-reset-sim reg-reset-sim-test
 
-# SIGN-OFF OF REVISION 2
-# make signoff builds release 1.0's database, runs the ECO on it and signs
-# off the result with the ECO's configuration. The committed views are
-# compared with the ECO's (signoff's rebuilt check), so they are built first.
-# The own checks run beside the sign-off run and after it whatever its
-# verdict, and either failure fails the target. The hand-off follows, since
-# its fresh-versus-aged table reads the run's report.
+# SIGN-OFF
+# make signoff builds release 1.0's database, runs revision 2's ECO and the
+# sampled-reset ECO on it and signs off the result with the last ECO's
+# configuration. The committed views are compared with the ECO's (signoff's
+# rebuilt check), so they are built first. The own checks run beside the
+# sign-off run and after it whatever its verdict, and either failure fails
+# the target. The hand-off follows, since its fresh-versus-aged table reads
+# the run's report.
 # SIGNOFF_FLAGS passes --release or --record to the run.
 SIGNOFF_FLAGS ?=
-signoff: eco-final eco-synth eco-views
+signoff: eco2-final eco2-synth eco2-views
+	status=0; \
+	  { $(MAKE) eco2-own-checks > build/eco2-own-checks.log 2>&1; echo $$? > build/eco2-own-checks.status; } & \
+	  signoff run $(ECO2_CONFIG) -j 4 -D base=$(ECO_BUILD_DIR) -D build=$(ECO2_BUILD_DIR) -D views=$(ECO2_VIEWS_DIR) \
+	    $(SIGNOFF_FLAGS) --out build/signoff/grazer-eco2 || status=1; \
+	  wait; cat build/eco2-own-checks.log; test "$$(cat build/eco2-own-checks.status)" = 0 || status=1; \
+	  $(MAKE) eco2-handoff || status=1; exit $$status
+
+# SIGN-OFF OF RELEASE 1.1
+# Release 1.1 as it was signed off, from the same checkout. Its views are in
+# views/release-1.1.
+signoff-release-1.1: eco-final eco-synth eco-views
 	status=0; \
 	  { $(MAKE) eco-own-checks > build/eco1-own-checks.log 2>&1; echo $$? > build/eco1-own-checks.status; } & \
 	  signoff run $(ECO_CONFIG) -j 4 -D release=$(BUILD_DIR) -D build=$(ECO_BUILD_DIR) -D views=$(ECO_VIEWS_DIR) \
@@ -403,3 +415,5 @@ signoff-release-1.0: final views
 
 include eco/1-peak/eco.mk
 include eco/1-peak/unit/unit.mk
+include eco/2-reset/eco.mk
+include tb/reg_reset.mk

@@ -11,7 +11,8 @@ fix) before its RTL, from the requirements, the plan, the interface
 document and the change. E1 to E5 come from a review of revision 2, the
 first ECO on release 1.0, from the requirements, the plan's revision 2, the
 interface document and the sign-off command's notes on frozen layouts and
-ECOs. The fixes are written into the specification (``doc/plan.rst``).
+ECOs. F1 and F2 are faults of release 1.1's RTL and flow found after its
+sign-off. The fixes are written into the specification (``doc/plan.rst``).
 A finding stays open until the run or check that covers it passes.
 
 .. list-table::
@@ -304,6 +305,30 @@ A finding stays open until the run or check that covers it passes.
      - closed: the scan shift passes through all 16 chains (20,686
        flops), and the clean-clone sign-off run of commit d7d92c4 passed
        shift-mode hold (+5.5 ps aged, +7.1 ps fresh, at FF)
+   * - F1
+     - ``reg_rst_n`` falls late in the ``core_clk`` cycle of a register
+       write. ``u_reg_reset_to_core`` clears at once, and the handshake
+       reset's fall reaches ``ctx_busy``, ``ctx_pending``, CTRL, the clock
+       gates of the opcode table, the counters, the snapshot and
+       ``ctx_conn``, and the counter clear, by separate paths within the
+       cycle. They can part on one write: busy set with no read pending, an
+       opcode row half written, a clear in some counter bits.
+     - High
+     - The ``core_clk`` side takes ``reg_rst_n`` through a register ANDed
+       with the core reset (Resets; Sampled handshake reset).
+     - ``make reg-reset-sim``, which fails on revision 2's RTL, and the rtl
+       and equiv checks of the ECO's sign-off run
+     - open until the sign-off run of release 1.2
+   * - F2
+     - In the clock-tree stage a macro buffer connected at an early tier
+       with a lead under 70 ps, whose later tier finds no free net, leaves
+       the tier's net NULL, and the stage stops on it.
+     - Medium
+     - The tap and its lead are kept apart from each tier's query.
+     - The release netlist rebuilt through the stage, and a probe run with
+       the last tier empty (``runs/2026-12-25-reset-eco.rst``)
+     - closed: the stage writes release 1.0's database byte for byte, and
+       the probe completes where the earlier stage stopped
 
 Lesser remarks adopted:
 

@@ -724,7 +724,14 @@ through a two-flop synchronizer in their own clock (``u_core_reset_sync``,
 ``u_reg_reset_sync``). Each pin is also synchronized into the other clock
 (``u_core_reset_to_reg``, ``u_reg_reset_to_core``), and each side of the
 register handshake is held in reset by either pin until the release has been
-synchronized into its own clock. All other flops reset synchronously, because
+synchronized into its own clock. The ``core_clk`` side takes the two
+synchronized resets through one more register
+(``handshake_sampled_rst_n``) and ANDs its output with the core reset, so
+``reg_rst_n`` reaches that side at a clock edge and ``core_rst_n`` at once.
+The registers that a register access writes are reset by the core reset
+alone, and an asynchronous assertion of ``reg_rst_n`` would reach them by
+separate paths within one cycle and could part them on one write. All other
+flops reset synchronously, because
 no ASAP7 scan flop has an asynchronous reset. Every clock gate is enabled while
 its domain is in reset, and the zeroing controller keeps its gates enabled
 until its last row is written, so that gated flops receive edges.
@@ -759,7 +766,8 @@ reset alone or both together, at any phase of either clock. The reasons are:
 
 - Both pins clear their synchronizers in both clock domains asynchronously,
   so any pulse that meets a flop's minimum pulse width resets both sides of
-  the register handshake at once.
+  the register handshake, the ``core_clk`` side at the next ``core_clk``
+  edge when the pulse is on ``reg_rst_n`` alone.
 - A pulse of 8 ns contains at least one edge of the slower clock, so each
   synchronizer holds its cleared state across a clock edge and its release
   is ordered after that edge.
@@ -1016,3 +1024,61 @@ clock tree, and lists the 17 PEAK registers as the only new clock sinks.
 Its goals were set from the patch module before the first round of the ECO
 stage: cells added at most 216 and nets rerouted at most 326 (twice the
 module's 108 cells and 163 nets), and no cell removed, resized or moved.
+
+
+Sampled handshake reset
+=======================
+
+Release 1.2 is an ECO on release 1.1's final database. The ``core_clk`` side
+of the register handshake takes ``reg_rst_n`` through the register
+``handshake_sampled_rst_n`` (Resets), and ``eco/2-reset/`` holds the change:
+
+- ``rtl.patch`` makes the copy of revision 2's RTL, testbench and model,
+  with that register and its AND in ``grazer.sv``.
+- ``insert.tcl`` finds the handshake reset at the clear of the request
+  synchronizer and, up its buffer tree, the gate that joins the two
+  synchronized resets. That gate then drives only the D pin of a new scan
+  flop of the patched RTL's name, and an inverter on the flop's QN and an
+  AND with the join gate's core reset input drive the release net, so every
+  load of the ``core_clk`` side keeps its net. In revision 2's patch cells,
+  the gates that join the resets again for the PEAK clear and the answer
+  select (``eco1_094``, ``eco1_098``) take the sampled reset on the three
+  inputs that carried ``reg_rst_n``, and the inverter of
+  ``u_reg_reset_to_core.second`` (``eco1_093``) loses its only load and is
+  removed. The stage fails unless the synchronizer of ``reg_rst_n`` then
+  reaches the new flop's D pin alone. The flop hangs on the nearest
+  ``core_clk`` leaf of the register unit and enters that leaf's chain ahead
+  of the nearest scan flop. Legalization and repair are those of revision
+  2's insert stage.
+- ``route.tcl``, ``repair.tcl``, ``finish.tcl`` and ``held_nets.tcl`` are
+  revision 2's stages with this ECO's cell names.
+
+The new flop samples a reset that asserts asynchronously, as the first
+stage of a synchronizer does, and the slack of its paths is the time left
+for metastability to settle: 96 ps on the worst, to the read-answer
+register, at SS in ``func_aged`` on the router's extraction of the ECO's
+layout. A capture of the held
+address and data can still meet the ``reg_clk`` side clearing them, but
+only at a ``reg_clk`` edge after the reset fell. The reset reaches the new
+flop through a synchronizer's clear and two gates, and a held register only
+through the same kind of clear and gates, a ``reg_clk`` edge, its
+clock-to-output delay and the crossing wire, so the flop sees the reset
+first and the access is dropped. This order is reasoned from the netlist,
+since the timer does not follow the asynchronous clears.
+
+``tb/reg_reset_access_tb.sv`` (``make reg-reset-sim``) asserts ``reg_rst_n``
+in the middle of the ``core_clk`` cycle that performs a CTX_CONN write, an
+opcode row write, a clear and a counter read, and fails on any change of
+the access strobes, the clear and the enables of the table, counter,
+snapshot and CTX_CONN clock gates between two ``core_clk`` edges. Zero-delay
+simulation cannot show registers parting, so it judges when those signals
+change. ``make reg-reset-sim-test`` runs it on revision 2's RTL, where it
+fails.
+
+The ECO's sign-off configuration, ``signoff/grazer_eco2.toml``, includes
+the same locked limits and has a [frozen] table whose start is release
+1.1's final DEF. It keeps ports, pins, pin order, outline, placement and
+clock tree, and lists the new flop and the removed inverter. Its goals were
+set from the ECO's edits before its first round: at most 6 cells added and
+22 nets rerouted (twice the 3 cells and 11 nets), at most 1 cell removed,
+and no cell resized or moved.

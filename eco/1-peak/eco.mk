@@ -115,7 +115,7 @@ eco-views: $(ECO_BUILD_DIR)/eco_final.gds
 	$(ECO_MAKE) views
 
 eco-views-update: eco-views
-	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/
+	cp $(addprefix $(ECO_VIEWS_DIR)/,$(VIEW_FILES)) views/release-1.1/
 
 eco-check: $(ECO_BUILD_DIR)/eco_final.gds
 	@mkdir -p $(ECO_BUILD_DIR)/checks
