@@ -23,9 +23,12 @@ export LAYOUT_HOOKS := tools/layout_hooks.tcl
 # check_run and timer_run, followed by -log LOG SCRIPT: an own check of the
 # layout on one thread, in the layout tool or in OpenROAD's timer.
 # scan_models_run FILE,LIBS: cell models for the scan shift from Liberty.
+# equiv_run NETLIST,WORKDIR,HINTS: a netlist against the RTL (DESIGN_FILES).
+# equiv_netlists_run GOLDEN,CANDIDATE,WORKDIR: two netlists, register by register.
 synth_run = $(SYNTH_TOOL) tools/synth.tcl
 layout_run = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 equiv_run = tools/equiv.sh
+equiv_netlists_run = tools/equiv_netlists.sh
 check_run = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads 1
 timer_run = $(OPEN_LAYOUT_TOOL) -exit -no_init -no_splash -threads 1
 scan_models_run = $(SYNTH_TOOL) models $(addprefix --lib ,$(2)) -o $(1)
