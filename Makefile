@@ -373,7 +373,7 @@ own-checks-test: check-test scan-sim-test slvt-share-test clock-layers-test cloc
 # it through routing and its repair, with equivalence, the testbench of
 # the patched copy and the unit testbench of PEAK with its faults.
 ci: docs bench check-test early route flow-result final equiv own-checks-test eco-bench eco-flow-result eco-equiv \
-  eco-unit eco-unit-test eco2-bench eco2-flow-result eco2-equiv reg-reset-sim reg-reset-sim-test
+  eco-unit eco-unit-test eco2-bench eco2-flow-result eco2-equiv eco2-equiv-test reg-reset-sim reg-reset-sim-test
 
 # SIGN-OFF
 # make signoff builds release 1.0's database, runs revision 2's ECO and the

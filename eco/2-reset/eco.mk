@@ -3,7 +3,7 @@
 # ECO2_BUILD_DIR/src. The ECO stages then edit release 1.1's final database
 # in ECO_BUILD_DIR, which make builds from release 1.0 and revision 2's ECO
 # first, and write their own databases in ECO2_BUILD_DIR.
-.PHONY: eco2-src eco2-synth eco2-insert eco2-route eco2-repair eco2-final eco2-flow-result eco2-equiv eco2-bench \
+.PHONY: eco2-src eco2-synth eco2-insert eco2-route eco2-repair eco2-final eco2-flow-result eco2-equiv eco2-equiv-test eco2-bench \
   eco2-views eco2-check eco2-own-checks eco2-handoff eco2-views-update
 
 ECO2_DIR := eco/2-reset
@@ -79,9 +79,19 @@ eco2-flow-result: $(ECO2_BUILD_DIR)/eco_3_repair.odb
 	python3 scripts/check_flow.py $(ECO2_BUILD_DIR)/eco_3_repair_check.rpt $(ECO2_BUILD_DIR)/eco_3_repair_result.txt signoff/pending
 
 # EQUIVALENCE
-# The ECO's netlist against the patched RTL.
+# The ECO's netlist against the patched RTL, in two proofs: the RTL against
+# its synthesis, guided by that synthesis's stages, and the synthesized
+# netlist against the ECO's, register by register. The ECO's netlist keeps
+# release 1.0's synthesis, to which the stages of the new synthesis do not
+# lead (runs/2026-12-25-reset-eco.rst). eco2-equiv-test passes only if the
+# second proof finds release 1.1's netlist different.
 eco2-equiv: $(ECO2_BUILD_DIR)/eco_final.gds $(ECO2_BUILD_DIR)/1_synth.v
-	DESIGN_FILES="$(ECO2_RTL_FILES)" $(equiv_run) $(ECO2_FINAL_DIR)/8_final.v build/eco2-equiv $(ECO2_BUILD_DIR)/synth/hints
+	DESIGN_FILES="$(ECO2_RTL_FILES)" $(equiv_run) $(ECO2_BUILD_DIR)/1_synth.v build/eco2-equiv-synth $(ECO2_BUILD_DIR)/synth/hints
+	$(equiv_netlists_run) $(ECO2_BUILD_DIR)/1_synth.v $(ECO2_FINAL_DIR)/8_final.v build/eco2-equiv
+
+eco2-equiv-test: $(ECO_BUILD_DIR)/eco_final.gds $(ECO2_BUILD_DIR)/1_synth.v
+	status=0; $(equiv_netlists_run) $(ECO2_BUILD_DIR)/1_synth.v $(ECO_BUILD_DIR)/eco_final.v build/eco2-equiv-test || status=$$?; \
+	  test $$status -eq 1
 
 # TESTBENCH ON THE PATCHED RTL
 eco2-bench: $(ECO2_BUILD_DIR)/src/applied
