@@ -39,9 +39,38 @@ Revision 2's scan chains hold 20,686 flops (17 more), so the tester's
 patterns change. Chains 0 to 14 held 1,373 or 1,374 flops each, and now
 hold up to 1,386 (chain 3, which took 12 or 13 of the new flops).
 
+Release 1.2
+===========
+
+Release 1.2 is an ECO on release 1.1's final layout (``doc/plan.rst``,
+Sampled handshake reset). The ``core_clk`` side of the register handshake
+takes ``reg_rst_n`` at a ``core_clk`` edge, so its assertion no longer
+reaches the registers that a register access writes within a cycle. For
+integration:
+
+- The outline, the pins, their layers, positions and order, and the
+  abstract are those of releases 1.0 and 1.1. ``views/grazer.lef`` and
+  ``views/grazer.pins`` equal ``views/release-1.1/``.
+- Every release 1.1 cell keeps its place. One register is a new sink on a
+  ``core_clk`` leaf of the register unit, an inverter, an AND and a buffer
+  are added, and one inverter of revision 2's patch is removed.
+- The timing models differ from release 1.1's by 0.5 um\ :sup:`2` of cell
+  area and by up to 2 ps in the minimum pulse width of ``core_clk``. Every
+  other figure is within 0.05 ps.
+- Register accesses resume three ``core_clk`` edges after the release of
+  ``core_rst_n``, one edge later than before (interface document, Resets).
+  The reset pins still need no synchronizer at the chip, and their minimum
+  length is unchanged.
+- The constraints are unchanged.
+
+Release 1.2's scan chains hold 20,687 flops, one more than revision 2's,
+which chain 3 took (1,387 flops).
+
 Figures in the sections below are release 1.0's unless they name revision
-2. The run records of revision 2 are ``runs/2026-12-25-eco-1.rst`` and
-``runs/2026-12-25-eco-signoff.rst``.
+2 or release 1.2. The run records of revision 2 are
+``runs/2026-12-25-eco-1.rst`` and ``runs/2026-12-25-eco-signoff.rst``, and
+those of release 1.2 ``runs/2026-12-25-reset-eco.rst`` and
+``runs/2026-12-25-release-1.2.rst``.
 
 
 Outline and placement
