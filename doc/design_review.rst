@@ -318,7 +318,9 @@ A finding stays open until the run or check that covers it passes.
        with the core reset (Resets; Sampled handshake reset).
      - ``make reg-reset-sim``, which fails on revision 2's RTL, and the rtl
        and equiv checks of the ECO's sign-off run
-     - open until the sign-off run of release 1.2
+     - closed: the test passes on release 1.2's RTL and fails on revision
+       2's, and the sign-off run of commit 5df0089 passed rtl (every
+       register's next state proved) and equiv
    * - F2
      - In the clock-tree stage a macro buffer connected at an early tier
        with a lead under 70 ps, whose later tier finds no free net, leaves
