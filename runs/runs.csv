@@ -39,3 +39,4 @@ eco1-clone-d7d92c4,2026-12-25,d7d92c4,make signoff --record in a clean clone,13.
 release-1.1,2026-12-25,176ca14,make signoff --release in a clean clone,13.2,0,5.5,,0,15890,104367 placed (182 added),SIGNOFF PASS grazer-eco1 --release (32 passed; antenna levels n/a); record 20 of 20; every own check passed; 150 min
 eco2-round1,2026-12-25,uncommitted,sampled-reset ECO (flop drives handshake net),2.54,0,6.37,,0,,2 added,router clean; signoff --only rtl failed (ctx_busy and ctx_pending next states differ); fixed by ANDing with the core reset
 eco2-record-5df0089,2026-12-26,5df0089,make signoff --record in the working build,13.2,0,5.5,,0,15890,104370 placed (4 added 1 removed),SIGNOFF PASS grazer-eco2 (31 passed; antenna levels record n/a); every own check passed; 115 min
+release-1.2,2026-12-26,6807396,make signoff --release in the working build,13.2,0,5.5,,0,15890,104370 placed (4 added 1 removed),SIGNOFF PASS grazer-eco2 --release (32 passed; antenna levels n/a); record 20 of 20; every own check passed; 110 min
